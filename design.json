@@ -1,0 +1,60 @@
+{
+  "top": "atrato_bf",
+  "files": [
+    "rtl/atrato_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane_rx.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/frame_unpack.sv",
+    "rtl/raw_history.sv",
+    "rtl/matched_filter.sv",
+    "rtl/xtalk_cancel.sv",
+    "rtl/partition_config.sv",
+    "rtl/ve_store.sv",
+    "rtl/beam_walk.sv",
+    "rtl/beam_channel.sv",
+    "rtl/lane_partition.sv",
+    "rtl/reg_port.sv",
+    "rtl/control_regs.sv",
+    "rtl/beam_sequencer.sv",
+    "rtl/combiner.sv",
+    "rtl/gain.sv",
+    "rtl/beam_output.sv",
+    "rtl/atrato_bf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.44, "target_ns": 7.44},
+    {"port": "clk_rx0", "period_ns": 156.2, "target_ns": 156.2},
+    {"port": "clk_rx1", "period_ns": 156.2, "target_ns": 156.2},
+    {"port": "clk_rx2", "period_ns": 156.2, "target_ns": 156.2},
+    {"port": "clk_rx3", "period_ns": 156.2, "target_ns": 156.2},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_rx0_n", "active": "low", "sync": false},
+    {"port": "rst_rx1_n", "active": "low", "sync": false},
+    {"port": "rst_rx2_n", "active": "low", "sync": false},
+    {"port": "rst_rx3_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "atrato_tb",
+    "files": ["tb/atrato_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/atrato_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "lane_partition"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/atrato_bf/config.mk", "sdc": ["constraints/atrato_bf.func.sdc"]},
+  "goal": {"figure": "bench_beam_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was worked through a concrete
+case and the plan was changed as stated. A second reading of the plan found the
+cases S1 to S5. The last column names the bench run (``+test=NAME`` of the
+top-level testbench) or the flow run that covers the case. A case whose run is
+not yet passing is listed as open in the README status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Arm-end core-side buses ran lengthwise in 40 um channels: about 150
+       wires at two channels against about 100 usable Metal2/Metal4 tracks.
+     - serious
+     - Core-side pins on the partition's south edge at its west end, lane pins
+       on the north edge at its east end, all partitions R0. Arm-end buses run
+       in 100 um edge channels.
+     - floorplan check script; top-level global route overflow
+   * - R2
+     - A long ``beam_ready`` stall let a lane overwrite a VE slot that the
+       output still read at delay 14, without a flag, and an equality start
+       rule never matched again.
+     - serious
+     - Start when every newest index is at or after m. Overrun at due index
+       m+2: drop the rest of m at a beam boundary, set ``OVERRUN``, resume at
+       the newest common index. Longest lossless stall stated.
+     - ``backpressure``
+   * - R3
+     - One lost start of frame stopped the output for ever, or fed a stale
+       slot into the next 15 outputs.
+     - serious
+     - Raw history and VE slots tagged with their index, filter runs when a
+       later index passes 4m+3, lagging or unlocked partitions give zero.
+     - ``lane_fault``
+   * - R4
+     - Resets released inside the skew window made lanes lock on different
+       frames, so early outputs mixed samples of different instants.
+     - serious
+     - Common start index s and first output m0 broadcast; taps and VE
+       samples before them read as zero for 16 outputs.
+     - ``skew``
+   * - R5
+     - A lane reset alone cleared a Gray pointer with several bits changing
+       at once, so the core side read stale entries and the lane side flagged
+       a false overflow.
+     - serious
+     - Each side's own reset clears its pointer; the other side's reset is
+       synchronized and clears the local pointer synchronously; the frame in
+       progress is abandoned and a frame is accepted only 4 cycles after its
+       check byte.
+     - ``reset_lane``, ``reset_core``
+   * - R6
+     - A core reset just after the acknowledge rose left a runt ``reg_ack``
+       with cleared read data.
+     - serious
+     - ``reg_ack`` is a ``clk_reg`` flop held until ``reg_req`` falls, read
+       data is held in a core register without reset, and a request caught by
+       a core reset completes in one of two specified ways.
+     - ``reset_core``, ``reset_reg``
+   * - R7
+     - A beam fan write in the middle of a beam split it between two
+       directions, differently per channel and partition.
+     - serious
+     - Shadow registers committed at the output start through equal pipeline
+       depth; taps and coefficients committed by output index.
+     - ``config``
+   * - R8
+     - At three channels one channel finished early and its partial waited
+       up to 39 cycles against the 7-cycle combiner latency.
+     - minor
+     - Every channel gives its final accumulate in the same cycle.
+     - ``workload`` (beam cadence); three-channel elaboration
+   * - R9
+     - ``beam_cycles`` alone passed a sequencer that skipped every second
+       output.
+     - minor
+     - Second figure ``outputs_missed`` with limit 0.
+     - ``workload``
+   * - R10
+     - 16-bit VE storage of a 22-bit filter result lost 4 to 8 dB or clipped
+       strong echoes.
+     - minor
+     - Programmable right shift of 0 to 6 bits with rounding and saturation,
+       sticky ``VE_SAT``.
+     - ``gain_ramp``
+   * - R11
+     - The notch is 36 to 39% of the bounding box, not a quarter.
+     - serious
+     - None possible with two identical, unrotated partitions per arm. The
+       corner region is kept no taller than the top needs, and the
+       integration notes give the notch outline.
+     - top-level floorplan
+   * - R12
+     - Clock gates held open by ``scan_mode`` left their functional enables
+       untested.
+     - minor
+     - The test enable of every clock gate is ``scan_en``.
+     - scan shift simulation
+   * - R13
+     - Lane chains need ``clk_rxN`` at 25 MHz, but the pin carries a 6.4 MHz
+       recovered clock.
+     - minor
+     - The PHY cluster's recovered-clock bypass drives each ``clk_rxN`` in
+       test.
+     - integration notes; ``shift`` mode constraints
+   * - R14
+     - The 8,400-cycle limit would not cover a sample rate 0.5% high.
+     - minor
+     - None needed: the frame rate follows the wet end's time base.
+     - ``skew``
+   * - S1
+     - A lane reset alone cleared the core-side pointer asynchronously while
+       ``frame_unpack`` ran, so its state flops could split on one edge.
+     - serious
+     - The other side's reset is synchronized, assertion included, and acts
+       synchronously; only a domain's own reset clears asynchronously.
+     - ``reset_lane``, ``reset_core``
+   * - S2
+     - VE sample m+2 overwrote slot m-14 up to 400 cycles before the overrun
+       was declared, so the last beams of a stalled output read wrong data
+       as valid.
+     - serious
+     - Overrun is declared at due index m+2 (last frame accepted), and the
+       filter of m+2 waits until the beam channels have stopped forming an
+       output at or before m.
+     - ``backpressure``
+   * - S3
+     - With one dead lane a start rule "latest of four first indices" hangs,
+       and a rule "start when one lane locks" breaks the common start.
+     - serious
+     - Wait for all four first indices up to ``START_TIMEOUT``, then use the
+       latest among the lanes that reported; a later lane keeps s.
+     - ``dead_lane``
+   * - S4
+     - A tap write could reach lanes skewed by 336 cycles on different sides
+       of their filter start, so lanes used different codes for one output.
+     - serious
+     - A ``COMMIT`` carries an output index mc = D + 1; every partition loads
+       at the filter of the first output at or after mc; writes while pending
+       are dropped and flagged.
+     - ``config``
+   * - S5
+     - After a lost frame 4m+3 the filter, triggered by frame 4m+4, met
+       overwritten taps, and the rule for them was undefined.
+     - serious
+     - The filter runs after the later frame's check byte; taps overwritten by
+       then read as zero through their tags, in the RTL and in the model.
+     - ``lost_last_frame``

@@ -1,0 +1,289 @@
+Design plan
+===========
+
+Atrato-BF is the coarray receive beamformer of the harbor sonar ASIC, built in
+IHP SG13G2. Four lane partitions, one for each cable of 16 receive elements,
+turn 8b/10b code groups into partial beams. The top adds the four partials,
+applies a time-varying gain and streams beams. Everything after the elastic
+buffers runs on ``clk_core`` at 134.4 MHz (7.44 ns), which is 8,400 times the
+16 kS/s output rate. The ports, registers and arithmetic are specified in
+:doc:`interface`. This document derives the sizes and describes the units,
+memories, clocks, floorplan and test structure.
+
+Data flow and budget
+--------------------
+
+Each lane carries one frame per input sample instant (64 kS/s), 68 code groups
+of a nominal 100. One frame is 2,100 core cycles and one output sample is four
+frames, or 8,400 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles per output sample
+   * - matched filter, 16 elements x 64 taps at 4 samples a cycle
+     - 256 plus pipeline
+   * - cross-talk correction, overlapped with the filter
+     - about 40 after the filter ends
+   * - beam formation at 2 channels, 64 beams x (64 + 4)
+     - 4,352
+   * - beam formation at 3 channels, 64 beams x (96 + 4)
+     - 6,400
+   * - lane skew, 16 code groups
+     - 336
+   * - available at a sample rate 0.5% above nominal
+     - 8,358
+
+The frame rate follows the common sample time base of the wet end, not the
+lane clock, so 8,400 cycles are available in every output sample. Formation
+and the matched filter overlap: the filter of output m+1 runs while the beams
+of output m are formed.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``lane_rx``
+     - ``clk_rx``
+     - input register, 8b/10b decoder with running disparity, lock state,
+       drops idles, passes frame bytes with a K flag and an error marker
+   * - ``elastic_buffer``
+     - both
+     - 16 entries of byte and K flag, 5-bit Gray pointers behind two-flop
+       synchronizers, peer reset handling, overflow event
+   * - ``frame_unpack``
+     - ``clk_core``
+     - parses frames, checks index and check byte, writes samples into the
+       raw history, opens and accepts raw history tags
+   * - ``raw_history``
+     - ``clk_core``
+     - two 256x64 SRAMs (elements 0-7 and 8-15), 64 tags, read priority for
+       the filter
+   * - ``matched_filter``
+     - ``clk_core``
+     - 4 samples a cycle, 4 codes, complex, 22-bit results per element
+   * - ``xtalk_cancel``
+     - ``clk_core``
+     - chained correction, shift, round and saturate, VE words out
+   * - ``ve_store``
+     - ``clk_core``
+     - two 256x64 SRAMs (VEs 0-31 and 32-63), 16 tags, write buffer, reads
+       routed by bank
+   * - ``beam_walk``
+     - ``clk_core``
+     - beam and VE schedule of all channels, hold and abort at beam boundaries
+   * - ``beam_channel``
+     - ``clk_core``
+     - delay and phase of each VE, rotate and accumulate, partial per beam
+   * - ``partition_config``
+     - ``clk_core``
+     - shadow and active configuration, commits
+
+Memories
+--------
+
+Each partition holds four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros behind
+the ``sram_256x64`` wrapper, which ties ``A_DLY`` to 1, holds the BIST inputs
+inactive and registers ``A_DOUT`` at the macro. A read issued in cycle t gives
+data in a register at the end of cycle t+1, usable in cycle t+2. The macro's
+clock-to-output at the slow corner is 5.15 ns, so the capture register sits at
+the macro pins.
+
+Raw history. Bank ``e >> 3`` holds element e. Word address
+``(e & 7) * 32 + (i & 63) >> 1`` holds samples ``i`` and ``i ^ 1`` of element
+e, the even index in bits 31:0 and the odd one in bits 63:32, each as
+``{I[15:0], Q[15:0]}``. 8 elements x 32 words fill 256 words. A write uses the
+bit mask for its half. Each of the 64 slots ``i & 63`` has a tag: a valid bit
+and index bits 15:6, held in flops. ``frame_unpack`` clears the tags of a
+frame's slot when the frame's index is parsed and sets it when the frame is
+accepted, 4 cycles after its check byte, so a frame lost half-way never shows
+partial data.
+
+VE store. VE v lives in bank ``v >> 5`` at address ``slot * 16 + (v & 31) >> 1``
+with slot = output index mod 16, even v in bits 31:0. Each slot's tag holds a
+valid bit and the full 14-bit output index. The first word of an output clears
+its slot's tag and the 32nd word sets it.
+
+Internal interfaces
+-------------------
+
+These are the boundaries between the partition's units. All are on
+``clk_core`` unless stated, active high, and one cycle per transfer.
+
+``lane_rx`` to ``elastic_buffer`` (``clk_rx``): ``byte_valid``, ``byte_k``,
+``byte_data[7:0]``. K27.7 is passed as start of frame; K28.5 is dropped while
+locked; an invalid code group or a disparity error while locked is passed as
+``byte_k = 1, byte_data = 0x00``. ``lane_rx`` also gives ``locked`` (level)
+and ``code_error_toggle``, which flips at each code error while locked. Both
+cross to ``clk_core`` through ``sync_2ff``.
+
+``elastic_buffer`` to ``frame_unpack``: ``fifo_valid``, ``fifo_data[8:0]``
+(bit 8 is K), ``fifo_pop``, ``fifo_peer_reset`` (the lane side is in reset as
+seen in ``clk_core``), and ``overflow_event``. Each side's own reset clears its
+pointer asynchronously. The other side's raw reset passes through a two-flop
+synchronizer and then clears the local pointer synchronously, blocks
+transfers and, on the core side, tells ``frame_unpack`` to abandon its frame.
+The buffer leaves reset only when both sides are out of reset.
+
+``frame_unpack`` to ``raw_history``: ``hw_valid``, ``hw_element[3:0]``,
+``hw_index[15:0]``, ``hw_data[31:0]``, ``hw_ready``; ``tag_open``,
+``tag_open_index[15:0]``; ``tag_accept``, ``tag_accept_index[15:0]``. A write
+waits while ``hw_ready`` is low, and ``frame_unpack`` then stops popping the
+buffer. Events to ``lane_partition``: ``frame_accepted`` with
+``frame_index[15:0]`` (at the same time as ``tag_accept``), ``check_error``,
+``underflow``.
+
+``matched_filter`` to ``raw_history``: ``hr_valid``, ``hr_addr[7:0]`` (the
+same word in both banks), ``hr_index[15:0]`` (the even sample index of the
+word), data ``hr_data[127:0]`` (bank 1 in 127:64) two cycles later, and
+``hr_tag_ok[3:0]``, two cycles later, for samples even/odd of bank 0 and
+even/odd of bank 1. A read has priority over a write in the same cycle.
+
+``matched_filter`` to ``xtalk_cancel``: ``mf_valid``, ``mf_element[3:0]``,
+``mf_index[13:0]``, ``mf_data[175:0]`` (code k's I in bits ``44k+43:44k+22``
+and Q in ``44k+21:44k``). Elements come in the order 0, 8, 1, 9, ... 7, 15,
+at most one every 16 cycles.
+
+``xtalk_cancel`` to ``ve_store``: ``vw_valid``, ``vw_index[13:0]``,
+``vw_word[4:0]`` (``v >> 1``), ``vw_data[63:0]``, ``vw_first``, ``vw_last``;
+``sat_event``. There is no back-pressure. The store buffers 8 words and
+writes a bank in any cycle in which no channel reads it.
+
+``beam_walk`` to the channels: ``walk_active``, ``walk_index[13:0]``,
+``walk_beam[5:0]``, and for each channel c ``ve_valid[c]``,
+``ve_number[c][5:0]``, ``ve_first[c]``, ``ve_last[c]``. ``commit`` is a pulse
+in the cycle an output starts. The schedule of one beam, in phases of 32
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channels
+     - phase A
+     - phase B
+     - phase C
+     - idle
+   * - 1
+     - ch 0: VEs 0-31 (bank 0)
+     - ch 0: VEs 32-63 (bank 1)
+     -
+     - 4
+   * - 2
+     - ch 0: 0-31, ch 1: 32-63
+     - ch 0: 32-63, ch 1: 0-31
+     -
+     - 4
+   * - 3
+     - ch 0: 0-31, ch 1: 32-63
+     - ch 0: 32-63, ch 2: 0-31
+     - ch 1: 0-31, ch 2: 32-63
+     - 4
+
+A channel whose walk ends early holds its last accumulate, so every channel
+gives its partial in the same cycle.
+
+``beam_channel`` to ``ve_store``: ``vr_valid[c]``, ``vr_bank[c]``,
+``vr_addr[c][7:0]``, ``vr_half[c]``, data ``vr_data[c][31:0]`` two cycles
+later; tag lookup ``vt_slot[c][3:0]`` gives ``vt_valid[c]`` and
+``vt_index[c][13:0]`` in the same cycle. The schedule never puts two channels
+on one bank in one cycle.
+
+Partition control. ``lane_partition`` registers every ``seq_`` and ``cfg_``
+input once and drives every ``part_`` and ``stat_`` output from a register.
+It keeps the next output and due index of `Late frames`, starts the matched
+filter, and holds the filter while ``beam_walk`` forms an output at or before
+m-2.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``reg_port``
+     - both
+     - four-phase handshake on ``clk_reg``, request and acknowledge through
+       two-flop synchronizers, address and data held by the handshake
+   * - ``control_regs``
+     - ``clk_core``
+     - register map, sticky flags, configuration broadcast, commit index
+   * - ``beam_sequencer``
+     - ``clk_core``
+     - start-up decision, output starts, participation, hold, overrun
+   * - ``combiner``
+     - ``clk_core``
+     - masked sum of four partials per channel
+   * - ``gain``
+     - ``clk_core``
+     - gain ramp, two-stage multiply, round and saturate
+   * - ``beam_output``
+     - ``clk_core``
+     - 16-word buffer, valid/ready, room for the hold decision
+
+The ``seq_`` and ``cfg_`` outputs leave the top from registers and are
+registered again inside every partition, so near and far partitions see them
+in the same cycle.
+
+Combiner latency, from the cycle that writes a channel's final accumulate to
+the cycle that writes the beam into the output buffer, is 7 cycles: partition
+holding register (1), top input register (2), pair sums (3), four-way sum (4),
+gain multiply (5, 6), round and saturate into the buffer (7). The gain of
+output m travels with its beams through the same pipeline.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - bound
+   * - elastic buffer write pointer, ``clk_rx`` to ``clk_core``
+     - Gray, two-flop synchronizer
+     - 5.0 ns, bit spread within 2.5 ns
+   * - elastic buffer read pointer, ``clk_core`` to ``clk_rx``
+     - Gray, two-flop synchronizer
+     - 5.0 ns, bit spread within 2.5 ns
+   * - elastic buffer entries
+     - qualified by the synchronized write pointer
+     - 5.0 ns
+   * - lane lock and code error toggle, ``clk_rx`` to ``clk_core``
+     - two-flop synchronizer on levels
+     - 5.0 ns
+   * - peer resets of the elastic buffer
+     - two-flop synchronizer on the raw reset level
+     - 5.0 ns
+   * - register request, ``clk_reg`` to ``clk_core``, acknowledge back
+     - two-flop synchronizers, four-phase
+     - one destination period
+   * - register address, data and read data
+     - qualified by the synchronized request or acknowledge
+     - one destination period
+   * - resets
+     - ``reset_sync`` per domain and partition
+     -
+
+Synchronizers sit behind ``sync_2ff``, reset synchronizers behind
+``reset_sync`` and clock gates behind ``clock_gate``
+(``sg13g2_slgcp_1``, test enable from ``scan_en``). Clock gates cover the
+matched filter, the cross-talk correction and the beam channels.
+
+Test
+----
+
+Every flop is a mux-D scan flop, and no chain ends on a synchronizer's first
+stage. A partition has one lane chain and three core chains; the top has one
+``clk_reg`` chain and three core chains. In ``shift`` every clock runs at
+25 MHz from its own port, ``scan_mode`` holds the reset synchronizers
+transparent, and ``scan_en`` is timed. The PHY cluster drives each ``clk_rxN``
+from the tester's scan clock in test (see :doc:`integration`).
