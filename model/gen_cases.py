@@ -1,0 +1,402 @@
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import atrato_model as model
+
+CASES_DIR = os.path.join('tests', 'cases')
+NEVER = 0xFFFFFFFF
+
+XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
+XTALK_SHIFT = 1
+
+
+# codes, taps and geometry
+
+def make_codes(rng):
+    codes = []
+    while len(codes) < model.CODES:
+        chips = [0] * 8 + [1] * 8
+        rng.shuffle(chips)
+        if chips not in codes:
+            codes.append(chips)
+    return codes
+
+
+def code_taps(chips, rotation=0):
+    # tap n takes chip 15 - n, so the filter correlates against the chips as sent
+    taps = 0
+    for n in range(model.TAPS):
+        if chips[(15 - n + rotation) % 16]:
+            taps |= 1 << n
+    return taps
+
+
+def make_geometry(rng):
+    projectors = [(200 + 1200 * (k & 1), 200 + 1200 * (k >> 1)) for k in range(model.CODES)]
+    elements = []
+    for p in range(model.PARTITIONS):
+        row = []
+        for e in range(model.ELEMENTS):
+            x = 150 * (e & 3) + 700 * (p & 1) + rng.randrange(0, 120)
+            y = 150 * (e >> 2) + 700 * (p >> 1) + rng.randrange(0, 120)
+            row.append((x, y))
+        elements.append(row)
+    return projectors, elements
+
+
+FANS = [
+    (-3000, 300, 95, 0, 400),
+    (250, -3000, 0, 95, 1900),
+    (-2200, -2200, 70, 70, 1950),
+]
+
+
+def fans_for(channels):
+    # a single channel must span every whole delay on its own
+    if channels == 1:
+        return [FANS[0][:4] + (1700,)] + FANS[1:]
+    return FANS
+
+
+def position_word(position):
+    return (position[0] & 0x1FFF) | ((position[1] & 0x1FFF) << 16)
+
+
+def fan_words(fan):
+    ux0, uy0, dux, duy, doff = fan
+    return [(ux0 & 0xFFFF) | ((uy0 & 0xFFFF) << 16), (dux & 0xFFFF) | ((duy & 0xFFFF) << 16), doff & 0xFFFF]
+
+
+# signal
+
+class Scene:
+    def __init__(self, rng, codes, projectors, elements, amplitude):
+        self.codes = codes
+        self.projectors = projectors
+        self.elements = elements
+        self.noise = rng
+        self.echoes = []
+        for number in range(3):
+            # two echoes line up with the filter every fourth output, the third never does
+            echo = {
+                'delay': rng.randrange(0, 4) * 4 if number < 2 else rng.randrange(0, 4) * 4 + 2,
+                'amplitude': amplitude * (1.0 - 0.25 * number),
+                'rate': rng.uniform(0.02, 0.08),
+                'ux': rng.uniform(-1800, 1800),
+                'uy': rng.uniform(-1800, 1800),
+                'phase': rng.uniform(0, 2 * math.pi),
+            }
+            self.echoes.append(echo)
+
+    def sample(self, p, e, time):
+        total = 0j
+        rx, ry = self.elements[p][e]
+        for echo in self.echoes:
+            envelope = echo['amplitude'] * (0.6 + 0.4 * math.sin(echo['rate'] * time + echo['phase']))
+            for k in range(model.CODES):
+                px, py = self.projectors[k]
+                t = ((px + rx) * echo['ux'] + (py + ry) * echo['uy']) / 4096
+                chip = self.codes[k][(time - echo['delay']) % 16]
+                total += envelope * (-1 if chip else 1) * cmath.exp(2j * math.pi * t / 256)
+        real = int(round(total.real)) + self.noise.randrange(-48, 49)
+        imag = int(round(total.imag)) + self.noise.randrange(-48, 49)
+        return model.sat(real, 16), model.sat(imag, 16)
+
+
+def make_lanes(scene, first_frame, count, faults):
+    lanes = []
+    for p in range(model.PARTITIONS):
+        frames = []
+        for j in range(count):
+            time = first_frame + j
+            index = time % model.SAMPLE_RANGE
+            samples = tuple(scene.sample(p, e, time) for e in range(model.ELEMENTS))
+            frames.append((index, faults.get((p, index), faults.get((p, None), model.FAULT_NONE)), samples))
+        lanes.append(frames)
+    return lanes
+
+
+# register lists
+
+def base_registers(channels, codes, projectors, elements, out_shift, extra=()):
+    accesses = [(model.READ_BASE + 0x000, model.ID_BASE + channels)]
+    accesses += list(extra)
+    for k in range(model.CODES):
+        taps = code_taps(codes[k])
+        accesses.append((0x100 + 2 * k, taps & 0xFFFFFFFF))
+        accesses.append((0x101 + 2 * k, taps >> 32))
+    for n, pair in enumerate(model.XTALK_ORDER):
+        accesses.append((0x108 + n, round(XTALK[pair] * (1 << 14)) & 0xFFFF))
+    accesses.append((0x10E, XTALK_SHIFT))
+    for k in range(model.CODES):
+        accesses.append((0x110 + k, position_word(projectors[k])))
+    for c in range(channels):
+        for word, data in enumerate(fan_words(fans_for(channels)[c])):
+            accesses.append((0x120 + 4 * c + word, data))
+    for p in range(model.PARTITIONS):
+        for e in range(model.ELEMENTS):
+            accesses.append((0x200 + 16 * p + e, position_word(elements[p][e])))
+    accesses.append((0x00B, out_shift))
+    return accesses
+
+
+def finish_registers(accesses):
+    return accesses + [(0x00C, 1), (0x001, 1), (model.PING_ADDRESS, 0)]
+
+
+def replace_access(accesses, address, data):
+    return [(a, data if a == address else d) for a, d in accesses]
+
+
+# output files
+
+def hex_lines(path, width_bits, words, comments):
+    digits = (width_bits + 3) // 4
+    with open(path, 'w') as handle:
+        for comment in comments:
+            handle.write('// %s\n' % comment)
+        if not words:
+            words = [0]
+        for word in words:
+            handle.write('%0*x\n' % (digits, word))
+
+
+def part_line(beam, channels):
+    word = 0
+    for c in range(channels):
+        real, imag = beam[c]
+        word |= ((real & 0xFFFFFF) << (48 * c + 24)) | ((imag & 0xFFFFFF) << (48 * c))
+    return word
+
+
+def write_case(root, name, case, epochs, channels, seed):
+    directory = os.path.join(root, name)
+    os.makedirs(directory, exist_ok=True)
+    for entry in os.listdir(directory):
+        os.remove(os.path.join(directory, entry))
+    header = ['generated by model/gen_cases.py (run %s, BEAM_CHANNELS %d, seed %d), do not edit'
+              % (name, channels, seed)]
+
+    lanes = case['lanes']
+    meta = [len(lanes[0]), lanes[0][0][0], channels, len(case['registers']), len(case['events']), len(epochs)]
+    meta += [NEVER if first is None else first for first in case['firsts']]
+    for epoch in epochs:
+        meta += [epoch.start, epoch.first, epoch.first, len(epoch.outputs)]
+    final = epochs[-1]
+    meta += [case['start_timeout'], NEVER if case.get('reset_frame') is None else case['reset_frame'],
+             final.flags_set, final.flags_clear]
+    meta += [NEVER if epoch.due is None else epoch.due for epoch in epochs]
+    hex_lines(os.path.join(directory, 'meta.hex'), 32, meta, header + ['see tests/cases/README.rst'])
+
+    for p in range(model.PARTITIONS):
+        words = []
+        for index, fault, samples in lanes[p]:
+            payload = 0
+            for real, imag in samples:
+                payload = (payload << 32) | ((real & 0xFFFF) << 16) | (imag & 0xFFFF)
+            words.append((fault << 528) | (index << 512) | payload)
+        hex_lines(os.path.join(directory, 'lane%d.hex' % p), 536, words, header + ['{fault, index, payload}'])
+
+    registers = [(address << 32) | data for address, data in case['registers']]
+    hex_lines(os.path.join(directory, 'regs.hex'), 44, registers, header + ['{addr, data}'])
+    events = [(output << 44) | (address << 32) | data for output, address, data in case['events']]
+    hex_lines(os.path.join(directory, 'events.hex'), 58, events, header + ['{output, addr, data}'])
+
+    partials = []
+    gains = []
+    beams = []
+    for epoch in epochs:
+        for output in epoch.outputs:
+            for p in range(model.PARTITIONS):
+                for b in range(model.BEAMS):
+                    partials.append(part_line(output.partials[p][b], channels))
+            gains.append((output.out_shift << 16) | output.gain)
+            beams += output.words
+    hex_lines(os.path.join(directory, 'partials.hex'), 48 * channels, partials, header + ['per output, partition, beam'])
+    hex_lines(os.path.join(directory, 'gain.hex'), 20, gains, header + ['{OUT_SHIFT, gain} per output'])
+    hex_lines(os.path.join(directory, 'beams.hex'), 32, beams, header + ['beam_data per output in stream order'])
+
+
+# runs
+
+def simulate(case, channels, overruns_possible=False):
+    lanes = case['lanes']
+    count = len(lanes[0])
+    base = lanes[0][0][0]
+    reset_frame = case.get('reset_frame')
+    epochs = []
+    if reset_frame is None:
+        spans = [(case['firsts'], range(count))]
+    else:
+        reset_position = (reset_frame - base) % model.SAMPLE_RANGE
+        spans = [(case['firsts'], range(reset_position - 1)),
+                 ([reset_frame] * model.PARTITIONS, range(reset_position, count))]
+    for number, (firsts, positions) in enumerate(spans):
+        events = case['events'] if number == 0 else []
+        epoch = model.run_epoch(lanes, firsts, positions, case['registers'], events, channels, overruns_possible)
+        epoch.flags_set, epoch.flags_clear = model.expected_flags(epoch, lanes, firsts, positions, overruns_possible)
+        epochs.append(epoch)
+    if reset_frame is not None:
+        last = epochs[0].outputs[-1].m
+        assert 4 * last + 3 <= reset_frame - 4, 'epoch 0 output %d may meet the reset' % last
+    return epochs
+
+
+def check_geometry(projectors, elements, channels):
+    config = model.BeamConfig(projectors, fans_for(channels), elements)
+    delays = set()
+    phases = set()
+    for p in range(model.PARTITIONS):
+        for c in range(channels):
+            for row in config.table(p, c):
+                for whole, q in row:
+                    delays.add(whole)
+                    phases.add(q)
+    assert delays == set(range(15)), 'whole delays %s' % sorted(delays)
+    assert phases == set(range(64)), 'phase indices miss %s' % sorted(set(range(64)) - phases)
+
+
+def choose_out_shift(epochs):
+    # smallest shift that leaves at most 0.2% of the words of a unit-gain run saturated
+    values = []
+    for epoch in epochs:
+        for output in epoch.outputs:
+            for b in range(model.BEAMS):
+                for c in range(len(output.partials[0][b])):
+                    beam = model.combine([output.partials[p][b][c] for p in range(model.PARTITIONS)],
+                                         output.participating)
+                    values.append(max(abs(beam[0]), abs(beam[1])))
+    values.sort()
+    limit = values[int(len(values) * 0.998)]
+    shift = 0
+    while (limit >> shift) > 32767:
+        shift += 1
+    return shift
+
+
+def build_cases(channels, seed):
+    rng = random.Random('%d-geometry' % seed)
+    codes = make_codes(rng)
+    projectors, elements = make_geometry(rng)
+    check_geometry(projectors, elements, channels)
+
+    def scene(name, amplitude=300.0):
+        return Scene(random.Random('%d-%s' % (seed, name)), codes, projectors, elements, amplitude)
+
+    def plain(name, first_frame, count, firsts, faults=None, out_shift=0, registers=None, events=(),
+              reset_frame=None, start_timeout=16800, amplitude=300.0):
+        lanes = make_lanes(scene(name, amplitude), first_frame, count, faults or {})
+        if registers is None:
+            registers = finish_registers(base_registers(channels, codes, projectors, elements, out_shift))
+        return {'lanes': lanes, 'firsts': firsts, 'registers': registers, 'events': list(events),
+                'reset_frame': reset_frame, 'start_timeout': start_timeout}
+
+    # the output shift of every run comes from a unit-gain pass of the workload
+    trial = plain('workload', 1000, 48, [1002] * 4)
+    out_shift = choose_out_shift(simulate(trial, channels))
+
+    cases = {}
+    cases['workload'] = plain('workload', 1000, 48, [1002] * 4, out_shift=out_shift)
+    cases['skew'] = plain('skew', 2000, 44, [2003, 2002, 2003, 2002], out_shift=out_shift)
+    cases['reset_core'] = plain('reset_core', 3000, 48, [3002] * 4, out_shift=out_shift, reset_frame=3019)
+    cases['reset_lane'] = plain('reset_lane', 4000, 44, [4002] * 4, out_shift=out_shift,
+                                faults={(0, 4009): model.FAULT_RESET, (1, 4013): model.FAULT_RESET,
+                                        (2, 4017): model.FAULT_RESET, (3, 4021): model.FAULT_RESET})
+    cases['reset_reg'] = plain('reset_reg', 5000, 40, [5002] * 4, out_shift=out_shift)
+    cases['reset_all'] = plain('reset_all', 6000, 48, [6002] * 4, out_shift=out_shift, reset_frame=6019)
+    cases['lane_fault'] = plain('lane_fault', 65520, 44, [65522] * 4, out_shift=out_shift,
+                                faults={(0, 65529): model.FAULT_START, (3, 65530): model.FAULT_LOCK,
+                                        (1, 65534): model.FAULT_CHECK, (2, 1): model.FAULT_CODE})
+    cases['backpressure'] = plain('backpressure', 8000, 48, [8002] * 4, out_shift=out_shift)
+
+    # fan, projector and element writes from 2253, new taps from 2255
+    new_taps = code_taps(codes[1], rotation=4)
+    config_events = [
+        (2252, 0x120, fan_words((-2900, 500, 92, 0, 1880))[0]),
+        (2252, 0x126, fan_words(FANS[1])[2] - 300),
+        (2252, 0x112, position_word((260, 1450))),
+        (2252, 0x213, position_word((620, 930))),
+        (2252, 0x128, fan_words(FANS[2])[0]),
+        (2252, model.READ_BASE + 0x000, model.ID_BASE + channels),
+        (2252, model.READ_BASE + 0x001, 1),
+        (2252, model.READ_BASE + 0x005, None),
+        (2252, model.READ_BASE + 0x008, 256),
+        (2252, model.READ_BASE + 0x100, 0),
+        (2252, model.READ_BASE + 0x007, 0),
+        (2254, 0x102, new_taps & 0xFFFFFFFF),
+        (2254, 0x103, new_taps >> 32),
+        (2254, 0x10A, round(0.45 * (1 << 14))),
+        (2254, 0x10E, 3),
+        (2254, 0x00C, 1),
+        (2254, 0x100, 0x5A5A5A5A),
+        (2254, model.READ_BASE + 0x004, 16800),
+    ]
+    cases['config'] = plain('config', 9000, 44, [9002] * 4, out_shift=out_shift, events=config_events)
+
+    dead_registers = finish_registers(base_registers(channels, codes, projectors, elements, out_shift,
+                                                     extra=[(0x004, 19950), (model.READ_BASE + 0x004, 19950)]))
+    cases['dead_lane'] = plain('dead_lane', 10000, 44, [10001, 10001, None, 10001], out_shift=out_shift,
+                               faults={(2, None): model.FAULT_DEAD}, registers=dead_registers,
+                               start_timeout=19950)
+
+    lost = {(2, index): model.FAULT_MISSING for index in range(11027, 11032)}
+    lost[(3, 11035)] = model.FAULT_MISSING
+    lost[(1, 11067)] = model.FAULT_MISSING
+    cases['lost_last_frame'] = plain('lost_last_frame', 11000, 76, [11002] * 4, out_shift=out_shift, faults=lost)
+
+    gain_registers = base_registers(channels, codes, projectors, elements, out_shift + 2,
+                                    extra=[(0x008, 64), (0x009, 96), (0x00A, 0x0A00)])
+    gain_registers = finish_registers(replace_access(gain_registers, 0x10E, 0))
+    gain_events = [
+        (3008, 0x10E, 7),
+        (3008, 0x00C, 1),
+        (3006, model.PING_ADDRESS, 0),
+        (3006, model.READ_BASE + 0x009, 96),
+    ]
+    cases['gain_ramp'] = plain('gain_ramp', 12000, 44, [12002] * 4, out_shift=out_shift, registers=gain_registers,
+                               events=gain_events, amplitude=2600.0)
+    return cases
+
+
+def fill_reads(case, channels):
+    # the START value of a read-back is known only once the start is decided
+    pending = [n for n, event in enumerate(case['events']) if event[2] is None]
+    if not pending:
+        return
+    probe = dict(case)
+    probe['events'] = [event for event in case['events'] if event[2] is not None]
+    epoch = simulate(probe, channels)[0]
+    for n in pending:
+        output, address, _ = case['events'][n]
+        assert address == model.READ_BASE + 0x005
+        case['events'][n] = (output, address, epoch.start | (epoch.first << 16))
+
+
+def main():
+    parser = argparse.ArgumentParser(description='write the test cases of the top-level testbench')
+    parser.add_argument('--channels', type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--only', nargs='*', help='runs to write, all by default')
+    parser.add_argument('--output', default=CASES_DIR, help='directory of the case directories')
+    arguments = parser.parse_args()
+
+    cases = build_cases(arguments.channels, arguments.seed)
+    for name, case in cases.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        fill_reads(case, arguments.channels)
+        epochs = simulate(case, arguments.channels, overruns_possible=(name == 'backpressure'))
+        write_case(arguments.output, name, case, epochs, arguments.channels, arguments.seed)
+        summary = ', '.join('s %d m0 %d D %s outputs %d' % (epoch.start, epoch.first, epoch.due, len(epoch.outputs))
+                            for epoch in epochs)
+        print('%-16s %s, set 0x%07x clear 0x%07x' % (name, summary, epochs[-1].flags_set, epochs[-1].flags_clear))
+
+
+if __name__ == '__main__':
+    main()
