@@ -152,8 +152,14 @@ at most one every 16 cycles.
 
 ``xtalk_cancel`` to ``ve_store``: ``vw_valid``, ``vw_index[13:0]``,
 ``vw_word[4:0]`` (``v >> 1``), ``vw_data[63:0]``, ``vw_first``, ``vw_last``;
-``sat_event``. There is no back-pressure. The store buffers 8 words and
-writes a bank in any cycle in which no channel reads it.
+``sat_event``. There is no back-pressure. The store queues the words of each
+bank and writes a bank in any cycle in which no channel reads it. While a beam
+is formed at two or three channels, both banks are read in every cycle but the
+four idle cycles of the beam, so a bank drains 4 words per beam while the
+filter delivers up to 2 words every 16 cycles. The queue is therefore 4, 8 or
+12 words per bank at 1, 2 or 3 channels. At 8 words in all, a scratch run at
+two channels overflowed 8 times. ``ve_complete`` pulses when an output's tag
+becomes valid, which is the partition's newest index.
 
 ``beam_walk`` to the channels: ``walk_active``, ``walk_index[13:0]``,
 ``walk_beam[5:0]``, and for each channel c ``ve_valid[c]``,
