@@ -1,0 +1,158 @@
+module partition_config
+  import atrato_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        cfg_write,
+  input  logic [8:0]                  cfg_addr,
+  input  logic [31:0]                 cfg_data,
+  input  logic                        cfg_commit,
+  input  logic [13:0]                 cfg_commit_index,
+
+  input  logic                        commit_beams,
+  input  logic                        filter_start,
+  input  logic [13:0]                 filter_index,
+
+  output logic [255:0]                taps,
+  output logic [95:0]                 coefficients,
+  output logic [2:0]                  xtalk_shift,
+
+  output logic [4*13-1:0]             px,
+  output logic [4*13-1:0]             py,
+  output logic [16*13-1:0]            rx,
+  output logic [16*13-1:0]            ry,
+  output logic [16*BEAM_CHANNELS-1:0] ux0,
+  output logic [16*BEAM_CHANNELS-1:0] uy0,
+  output logic [16*BEAM_CHANNELS-1:0] dux,
+  output logic [16*BEAM_CHANNELS-1:0] duy,
+  output logic [16*BEAM_CHANNELS-1:0] doff
+);
+
+  // shadow registers
+  logic [255:0]                shadow_taps;
+  logic [95:0]                 shadow_coefficients;
+  logic [2:0]                  shadow_shift;
+  logic [4*13-1:0]             shadow_px;
+  logic [4*13-1:0]             shadow_py;
+  logic [16*13-1:0]            shadow_rx;
+  logic [16*13-1:0]            shadow_ry;
+  logic [16*BEAM_CHANNELS-1:0] shadow_ux0;
+  logic [16*BEAM_CHANNELS-1:0] shadow_uy0;
+  logic [16*BEAM_CHANNELS-1:0] shadow_dux;
+  logic [16*BEAM_CHANNELS-1:0] shadow_duy;
+  logic [16*BEAM_CHANNELS-1:0] shadow_doff;
+
+  logic [1:0] fan_channel;
+
+  assign fan_channel = cfg_addr[3:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_taps <= '0;
+      shadow_coefficients <= '0;
+      shadow_shift <= '0;
+      shadow_px <= '0;
+      shadow_py <= '0;
+      shadow_rx <= '0;
+      shadow_ry <= '0;
+      shadow_ux0 <= '0;
+      shadow_uy0 <= '0;
+      shadow_dux <= '0;
+      shadow_duy <= '0;
+      shadow_doff <= '0;
+    end else if (cfg_write) begin
+      if (cfg_addr[8:3] == 6'b000000) begin
+        shadow_taps[32 * cfg_addr[2:0] +: 32] <= cfg_data;
+      end
+      if (cfg_addr[8:3] == 6'b000001 && cfg_addr[2:1] != 2'b11) begin
+        shadow_coefficients[16 * cfg_addr[2:0] +: 16] <= cfg_data[15:0];
+      end
+      if (cfg_addr == 9'h00E) begin
+        shadow_shift <= cfg_data[2:0];
+      end
+      if (cfg_addr[8:2] == 7'b0000100) begin
+        shadow_px[13 * cfg_addr[1:0] +: 13] <= cfg_data[12:0];
+        shadow_py[13 * cfg_addr[1:0] +: 13] <= cfg_data[28:16];
+      end
+      if (cfg_addr[8:4] == 5'b00010 && 32'(fan_channel) < BEAM_CHANNELS) begin
+        case (cfg_addr[1:0])
+          2'd0: begin
+            shadow_ux0[16 * fan_channel +: 16] <= cfg_data[15:0];
+            shadow_uy0[16 * fan_channel +: 16] <= cfg_data[31:16];
+          end
+          2'd1: begin
+            shadow_dux[16 * fan_channel +: 16] <= cfg_data[15:0];
+            shadow_duy[16 * fan_channel +: 16] <= cfg_data[31:16];
+          end
+          2'd2: begin
+            shadow_doff[16 * fan_channel +: 16] <= cfg_data[15:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (cfg_addr[8:4] == 5'b10000) begin
+        shadow_rx[13 * cfg_addr[3:0] +: 13] <= cfg_data[12:0];
+        shadow_ry[13 * cfg_addr[3:0] +: 13] <= cfg_data[28:16];
+      end
+    end
+  end
+
+  // beam geometry follows every output start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      px <= '0;
+      py <= '0;
+      rx <= '0;
+      ry <= '0;
+      ux0 <= '0;
+      uy0 <= '0;
+      dux <= '0;
+      duy <= '0;
+      doff <= '0;
+    end else if (commit_beams) begin
+      px <= shadow_px;
+      py <= shadow_py;
+      rx <= shadow_rx;
+      ry <= shadow_ry;
+      ux0 <= shadow_ux0;
+      uy0 <= shadow_uy0;
+      dux <= shadow_dux;
+      duy <= shadow_duy;
+      doff <= shadow_doff;
+    end
+  end
+
+  // taps and coefficients wait for the filter of the commit output
+  logic        commit_pending;
+  logic [13:0] commit_index;
+  logic        commit_load;
+
+  assign commit_load = filter_start && commit_pending && 14'(filter_index - commit_index) < 14'h2000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      commit_index <= '0;
+    end else if (cfg_commit) begin
+      commit_pending <= 1'b1;
+      commit_index <= cfg_commit_index;
+    end else if (commit_load) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taps <= '0;
+      coefficients <= '0;
+      xtalk_shift <= '0;
+    end else if (commit_load) begin
+      taps <= shadow_taps;
+      coefficients <= shadow_coefficients;
+      xtalk_shift <= shadow_shift;
+    end
+  end
+
+endmodule

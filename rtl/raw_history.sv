@@ -1,0 +1,96 @@
+module raw_history (
+  input          clk,
+  input          rst_n,
+  input          hw_valid,
+  input  [3:0]   hw_element,
+  input  [15:0]  hw_index,
+  input  [31:0]  hw_data,
+  output         hw_ready,
+  input          tag_open,
+  input  [15:0]  tag_open_index,
+  input          tag_accept,
+  input  [15:0]  tag_accept_index,
+  input          hr_valid,
+  input  [7:0]   hr_addr,
+  input  [15:0]  hr_index,
+  output [127:0] hr_data,
+  output [3:0]   hr_tag_ok
+);
+
+  logic [7:0]  write_addr;
+  logic [63:0] write_mask;
+  logic [1:0]  bank_write;
+  logic [1:0]  bank_enable;
+  logic [7:0]  bank_addr;
+  logic [63:0] tag_valid;
+  logic [9:0]  tag_block [64];
+  logic [14:0] read_pair;
+  logic [5:0]  even_slot;
+  logic [5:0]  odd_slot;
+  logic        even_ok;
+  logic        odd_ok;
+  logic [3:0]  tag_ok_q;
+
+  // sample writes, a read takes the cycle
+  assign hw_ready = ~hr_valid;
+  assign write_addr = {hw_element[2:0], hw_index[5:1]};
+  assign write_mask = hw_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign bank_write[0] = hw_valid & ~hw_element[3];
+  assign bank_write[1] = hw_valid & hw_element[3];
+  assign bank_enable = hr_valid ? 2'b11 : bank_write;
+  assign bank_addr = hr_valid ? hr_addr : write_addr;
+
+  // elements 0 to 7 in bank 0, 8 to 15 in bank 1
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    sram_256x64 u_sram (
+      .clk    (clk),
+      .enable (bank_enable[bank]),
+      .write  (~hr_valid),
+      .addr   (bank_addr),
+      .wdata  ({hw_data, hw_data}),
+      .wmask  (write_mask),
+      .rdata  (hr_data[64*bank+63:64*bank])
+    );
+  end
+
+  // slot tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      if (tag_open) begin
+        tag_valid[tag_open_index[5:0]] <= 1'b0;
+      end
+      if (tag_accept) begin
+        tag_valid[tag_accept_index[5:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_accept) begin
+      tag_block[tag_accept_index[5:0]] <= tag_accept_index[15:6];
+    end
+  end
+
+  // tag lookup, aligned with the registered read data
+  always_ff @(posedge clk) begin
+    read_pair <= hr_index[15:1];
+  end
+
+  assign even_slot = {read_pair[4:0], 1'b0};
+  assign odd_slot = {read_pair[4:0], 1'b1};
+  assign even_ok = tag_valid[even_slot] & (tag_block[even_slot] == read_pair[14:5]);
+  assign odd_ok = tag_valid[odd_slot] & (tag_block[odd_slot] == read_pair[14:5]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_ok_q <= '0;
+    end else begin
+      tag_ok_q <= {odd_ok, even_ok, odd_ok, even_ok};
+    end
+  end
+
+  assign hr_tag_ok = tag_ok_q;
+
+endmodule
