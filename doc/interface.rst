@@ -50,10 +50,14 @@ measured at the port.
      - 100 ns
      - the ``clk_reg`` side of the register port
 
-The two 500 ns minimums cover three periods of the slowest lane clock
-(3 x 157.03 ns) plus the two-flop synchronizers that carry each reset into the
-other side of an elastic buffer. The 100 ns minimum covers three ``clk_reg``
-periods plus the ``clk_core`` synchronizers of the register request.
+The two 500 ns minimums span at least three edges of the slowest lane clock
+(period at most 157.03 ns), so the two-flop synchronizer that carries each reset
+into the other side of an elastic buffer always captures it. Because that
+synchronizer can resolve one lane period late, the core side of a buffer
+resumes after its own reset only once the lane side reports that it has cleared
+its pointer (up to about 630 ns after the core reset began). The 100 ns minimum
+covers three ``clk_reg`` periods plus the ``clk_core`` synchronizers of the
+register request.
 
 What each reset does alone:
 

@@ -269,6 +269,9 @@ Clocks and crossings
    * - peer resets of the elastic buffer
      - two-flop synchronizer on the raw reset level
      - 5.0 ns
+   * - lane side pointer cleared (``wr_active``), ``clk_rx`` to ``clk_core``
+     - two-flop synchronizer on a level
+     - 5.0 ns
    * - register request, ``clk_reg`` to ``clk_core``, acknowledge back
      - two-flop synchronizers, four-phase
      - one destination period
