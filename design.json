@@ -27,34 +27,115 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.44, "target_ns": 7.44},
-    {"port": "clk_rx0", "period_ns": 156.2, "target_ns": 156.2},
-    {"port": "clk_rx1", "period_ns": 156.2, "target_ns": 156.2},
-    {"port": "clk_rx2", "period_ns": 156.2, "target_ns": 156.2},
-    {"port": "clk_rx3", "period_ns": 156.2, "target_ns": 156.2},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.44,
+      "target_ns": 7.44
+    },
+    {
+      "port": "clk_rx0",
+      "period_ns": 156.2,
+      "target_ns": 156.2
+    },
+    {
+      "port": "clk_rx1",
+      "period_ns": 156.2,
+      "target_ns": 156.2
+    },
+    {
+      "port": "clk_rx2",
+      "period_ns": 156.2,
+      "target_ns": 156.2
+    },
+    {
+      "port": "clk_rx3",
+      "period_ns": 156.2,
+      "target_ns": 156.2
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_rx2_n", "active": "low", "sync": false},
-    {"port": "rst_rx3_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "atrato_tb",
-    "files": ["tb/atrato_tb.sv"],
+    "files": [
+      "tb/lane_driver.sv",
+      "tb/reg_host.sv",
+      "tb/atrato_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=skew",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_reg",
+      "+test=reset_all",
+      "+test=lane_fault",
+      "+test=backpressure",
+      "+test=config",
+      "+test=dead_lane",
+      "+test=lost_last_frame",
+      "+test=gain_ramp"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/atrato_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "lane_partition"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "lane_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/atrato_bf/config.mk", "sdc": ["constraints/atrato_bf.func.sdc"]},
-  "goal": {"figure": "bench_beam_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/atrato_bf/config.mk",
+    "sdc": [
+      "constraints/atrato_bf.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

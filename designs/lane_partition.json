@@ -53,6 +53,8 @@
       "rtl/gain.sv",
       "rtl/beam_output.sv",
       "rtl/atrato_bf.sv",
+      "tb/lane_driver.sv",
+      "tb/reg_host.sv",
       "tb/atrato_tb.sv"
     ],
     "inc": [],
@@ -62,7 +64,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_reg",
+      "+test=reset_all",
+      "+test=lane_fault",
+      "+test=backpressure",
+      "+test=config",
+      "+test=dead_lane",
+      "+test=lost_last_frame",
+      "+test=gain_ramp"
     ]
   },
   "spec": "doc/interface.rst",

@@ -554,9 +554,11 @@ registers, which are loaded from the written shadows:
   starts the matched filter of an output at or after mc. ``STATUS`` bit 5 is
   set from the ``COMMIT`` write until every locked partition's newest index is
   at or after mc. Writes to ``TAPS``, ``XTALK`` or ``XTALK_SHIFT`` while the
-  commit is pending are ignored and set ``CFG_DROPPED``. A lane that is not
-  locked when the commit completes loads the shadows it holds at its next
-  matched filter run.
+  commit is pending are ignored and set ``CFG_DROPPED``. A partition
+  that has accepted no frame since ``rst_core_n`` when the commit reaches it
+  loads the shadows at its next matched filter run, whatever mc is. A lane
+  that is not locked when the commit completes loads the shadows it holds at
+  its next matched filter run.
 
 Lanes therefore always apply taps and coefficients to the same outputs.
 

@@ -263,6 +263,7 @@ module lane_partition
     .cfg_data         (cfg_data_q),
     .cfg_commit       (cfg_commit_q),
     .cfg_commit_index (cfg_commit_index_q),
+    .history_empty    (!stat_due_valid),
     .commit_beams     (walk_commit),
     .filter_start     (filter_start),
     .filter_index     (filter_index),

@@ -9,6 +9,7 @@ module partition_config
   input  logic [31:0]                 cfg_data,
   input  logic                        cfg_commit,
   input  logic [13:0]                 cfg_commit_index,
+  input  logic                        history_empty,
 
   input  logic                        commit_beams,
   input  logic                        filter_start,
@@ -126,20 +127,27 @@ module partition_config
 
   // taps and coefficients wait for the filter of the commit output
   logic        commit_pending;
+  logic        commit_any;
   logic [13:0] commit_index;
+  logic        commit_in_window;
   logic        commit_load;
 
-  assign commit_load = filter_start && commit_pending && 14'(filter_index - commit_index) < 14'h2000;
+  // a commit that arrives before any frame was accepted has no index to wait for
+  assign commit_in_window = 14'(filter_index - commit_index) < 14'h2000;
+  assign commit_load = filter_start && commit_pending && (commit_any || commit_in_window);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
+      commit_any <= 1'b0;
       commit_index <= '0;
     end else if (cfg_commit) begin
       commit_pending <= 1'b1;
+      commit_any <= history_empty;
       commit_index <= cfg_commit_index;
     end else if (commit_load) begin
       commit_pending <= 1'b0;
+      commit_any <= 1'b0;
     end
   end
 
