@@ -3,6 +3,7 @@ import cmath
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -173,6 +174,15 @@ def part_line(beam, channels):
         real, imag = beam[c]
         word |= ((real & 0xFFFFFF) << (48 * c + 24)) | ((imag & 0xFFFFFF) << (48 * c))
     return word
+
+
+def package_channels():
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'atrato_pkg.sv')) as package:
+        text = package.read()
+    found = re.search(r'localparam\s+int\s+BEAM_CHANNELS\s*=\s*(\d+)\s*;', text)
+    if not found:
+        raise SystemExit('BEAM_CHANNELS not found in rtl/atrato_pkg.sv')
+    return int(found.group(1))
 
 
 def write_case(root, name, case, epochs, channels, seed):
@@ -380,7 +390,7 @@ def fill_reads(case, channels):
 
 def main():
     parser = argparse.ArgumentParser(description='write the test cases of the top-level testbench')
-    parser.add_argument('--channels', type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument('--channels', type=int, default=package_channels(), choices=(1, 2, 3))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--only', nargs='*', help='runs to write, all by default')
     parser.add_argument('--output', default=CASES_DIR, help='directory of the case directories')

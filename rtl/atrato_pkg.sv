@@ -1,7 +1,7 @@
 package atrato_pkg;
 
   // beam channels per partition, legal 1 to 3
-  localparam int BEAM_CHANNELS = 2;
+  localparam int BEAM_CHANNELS = 1;
 
   localparam int PART_WIDTH = 48 * BEAM_CHANNELS;
   localparam int PARTITIONS = 4;

@@ -728,7 +728,8 @@ module atrato_tb;
     for (int i = 0; i < 4; i++)
       if (status[0][i] != 2)
         fail($sformatf("output %0d lost around a single stall of 11000 cycles", first + i));
-    slow_consumer(3 * 8400, 100);
+    // about 12,800 cycles of reading per output, so the consumer falls behind
+    slow_consumer(3 * 8400, 200 / CHANNELS);
     repeat (3) begin
       stall(6000);
       repeat (3000) @(posedge clk_core);
