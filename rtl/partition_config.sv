@@ -44,10 +44,6 @@ module partition_config
   logic [16*BEAM_CHANNELS-1:0] shadow_duy;
   logic [16*BEAM_CHANNELS-1:0] shadow_doff;
 
-  logic [1:0] fan_channel;
-
-  assign fan_channel = cfg_addr[3:2];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_taps <= '0;
@@ -63,39 +59,44 @@ module partition_config
       shadow_duy <= '0;
       shadow_doff <= '0;
     end else if (cfg_write) begin
-      if (cfg_addr[8:3] == 6'b000000) begin
-        shadow_taps[32 * cfg_addr[2:0] +: 32] <= cfg_data;
+      // constant part-selects only, so every tool reads the same field
+      for (int word = 0; word < 8; word++) begin
+        if (cfg_addr == 9'(word)) begin
+          shadow_taps[32 * word +: 32] <= cfg_data;
+        end
       end
-      if (cfg_addr[8:3] == 6'b000001 && cfg_addr[2:1] != 2'b11) begin
-        shadow_coefficients[16 * cfg_addr[2:0] +: 16] <= cfg_data[15:0];
+      for (int coefficient = 0; coefficient < 6; coefficient++) begin
+        if (cfg_addr == 9'(8 + coefficient)) begin
+          shadow_coefficients[16 * coefficient +: 16] <= cfg_data[15:0];
+        end
       end
       if (cfg_addr == 9'h00E) begin
         shadow_shift <= cfg_data[2:0];
       end
-      if (cfg_addr[8:2] == 7'b0000100) begin
-        shadow_px[13 * cfg_addr[1:0] +: 13] <= cfg_data[12:0];
-        shadow_py[13 * cfg_addr[1:0] +: 13] <= cfg_data[28:16];
+      for (int projector = 0; projector < 4; projector++) begin
+        if (cfg_addr == 9'(16 + projector)) begin
+          shadow_px[13 * projector +: 13] <= cfg_data[12:0];
+          shadow_py[13 * projector +: 13] <= cfg_data[28:16];
+        end
       end
-      if (cfg_addr[8:4] == 5'b00010 && 32'(fan_channel) < BEAM_CHANNELS) begin
-        case (cfg_addr[1:0])
-          2'd0: begin
-            shadow_ux0[16 * fan_channel +: 16] <= cfg_data[15:0];
-            shadow_uy0[16 * fan_channel +: 16] <= cfg_data[31:16];
-          end
-          2'd1: begin
-            shadow_dux[16 * fan_channel +: 16] <= cfg_data[15:0];
-            shadow_duy[16 * fan_channel +: 16] <= cfg_data[31:16];
-          end
-          2'd2: begin
-            shadow_doff[16 * fan_channel +: 16] <= cfg_data[15:0];
-          end
-          default: begin
-          end
-        endcase
+      for (int channel = 0; channel < BEAM_CHANNELS; channel++) begin
+        if (cfg_addr == 9'(32 + 4 * channel)) begin
+          shadow_ux0[16 * channel +: 16] <= cfg_data[15:0];
+          shadow_uy0[16 * channel +: 16] <= cfg_data[31:16];
+        end
+        if (cfg_addr == 9'(33 + 4 * channel)) begin
+          shadow_dux[16 * channel +: 16] <= cfg_data[15:0];
+          shadow_duy[16 * channel +: 16] <= cfg_data[31:16];
+        end
+        if (cfg_addr == 9'(34 + 4 * channel)) begin
+          shadow_doff[16 * channel +: 16] <= cfg_data[15:0];
+        end
       end
-      if (cfg_addr[8:4] == 5'b10000) begin
-        shadow_rx[13 * cfg_addr[3:0] +: 13] <= cfg_data[12:0];
-        shadow_ry[13 * cfg_addr[3:0] +: 13] <= cfg_data[28:16];
+      for (int element = 0; element < 16; element++) begin
+        if (cfg_addr == 9'(256 + element)) begin
+          shadow_rx[13 * element +: 13] <= cfg_data[12:0];
+          shadow_ry[13 * element +: 13] <= cfg_data[28:16];
+        end
       end
     end
   end
