@@ -3,6 +3,7 @@ PDK_ROOT ?= /opt/pdk
 XCHECK_DIR := build/xcheck
 XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_NETLIST ?= $(XCHECK_DIR)/atrato_bf_rtl.v
+XCHECK_NAME = $(basename $(notdir $(XCHECK_NETLIST)))
 XCHECK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 XCHECK_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 XCHECK_MODELS = $(XCHECK_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -29,17 +30,18 @@ $(XCHECK_DIR)/atrato_bf_rtl.v: design.json $(XCHECK_RTL)
 		|| { tail -n 20 $(XCHECK_DIR)/yosys.log; exit 1; }
 	mv $@.tmp $@
 
-$(XCHECK_DIR)/xcheck.vvp: tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MODELS)
+# one build per netlist, so that a change of XCHECK_NETLIST never reuses a stale simulation
+$(XCHECK_DIR)/$(XCHECK_NAME).vvp: tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MODELS)
 	mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $@ \
-		tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MODELS) > $(XCHECK_DIR)/iverilog.log 2>&1 \
-		|| { grep -v 'sorry: ifnone' $(XCHECK_DIR)/iverilog.log | tail -n 20; rm -f $@; exit 1; }
+		tests/xcheck/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MODELS) > $(XCHECK_DIR)/$(XCHECK_NAME).iverilog.log 2>&1 \
+		|| { grep -v 'sorry: ifnone' $(XCHECK_DIR)/$(XCHECK_NAME).iverilog.log | tail -n 20; rm -f $@; exit 1; }
 
 # The verdict needs a clean exit and the closing line with no failure.
-xcheck: $(XCHECK_DIR)/xcheck.vvp
+xcheck: $(XCHECK_DIR)/$(XCHECK_NAME).vvp
 	@status=0; \
-	timeout 300 vvp -n $< > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
-	grep -e '^- FAIL' $(XCHECK_DIR)/xcheck.log | head -n 20; \
-	verdict=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(XCHECK_DIR)/xcheck.log | tail -n 1); \
-	echo "xcheck: $${verdict:-no closing line} (exit $$status, $(XCHECK_DIR)/xcheck.log)"; \
+	timeout 120 vvp -n $< > $(XCHECK_DIR)/$(XCHECK_NAME).log 2>&1 || status=$$?; \
+	grep -e '^- FAIL' $(XCHECK_DIR)/$(XCHECK_NAME).log | head -n 20; \
+	verdict=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(XCHECK_DIR)/$(XCHECK_NAME).log | tail -n 1); \
+	echo "xcheck: $${verdict:-no closing line} (exit $$status, $(XCHECK_DIR)/$(XCHECK_NAME).log)"; \
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^[1-9][0-9]* passed, 0 failed$$'

@@ -175,9 +175,9 @@ module xcheck_tb;
   logic clk_core = 0;
   logic clk_reg = 0;
   logic [3:0] clk_rx = '0;
-  logic rst_core_n = 0;
-  logic rst_reg_n = 0;
-  logic [3:0] rst_rx_n = '0;
+  logic rst_core_n = 1;
+  logic rst_reg_n = 1;
+  logic [3:0] rst_rx_n = '1;
 
   logic [9:0] rx_code [0:3];
   logic beam_valid;
@@ -295,7 +295,7 @@ module xcheck_tb;
     end
   endtask
 
-  // sampling at the rising edge of each domain
+  // control outputs at every rising edge, data outputs while valid
 
   always @(posedge clk_core) begin
     if (core_armed) begin
@@ -358,7 +358,7 @@ module xcheck_tb;
 
   // RUN is written on every pass because a core reset clears it
   initial begin
-    wait (rst_reg_n && rst_core_n);
+    wait (core_armed && reg_armed);
     #(1000.0);
     forever begin
       register_access(1, 12'h001, 32'h0000_0001);
@@ -398,7 +398,16 @@ module xcheck_tb;
   endtask
 
   initial begin
+    realtime deadline;
+
+    // Assert before the first clock edge. A state register that is still
+    // unknown at an edge takes its default branch, which can clear a flop
+    // that has no reset of its own and hide it.
     $display("- power-up reset");
+    #(0.5);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    rst_rx_n = '0;
     fork
       begin
         #(REG_RESET_NS);
@@ -426,25 +435,37 @@ module xcheck_tb;
     #(2000.0);
 
     $display("- lane 2 reset in a frame");
-    wait (g_lane[2].u_lane.sending);
+    deadline = $realtime + 20000.0;
+    while (!g_lane[2].u_lane.sending && $realtime < deadline)
+      @(posedge clk_rx[2]);
+    expect_true("lane 2 sends a frame", g_lane[2].u_lane.sending);
     #(1000.3);
     pulse_resets(1'b0, 4'b0100, 1'b0);
     #(2000.0);
 
     $display("- register reset in a request");
-    wait (reg_req === 1'b1 && reg_ack === 1'b0);
+    deadline = $realtime + 2000.0;
+    while (!(reg_req === 1'b1 && reg_ack === 1'b0) && $realtime < deadline)
+      @(posedge clk_reg);
+    expect_true("register request waits", reg_req && !reg_ack);
     #(7.1);
     pulse_resets(1'b0, 4'b0000, 1'b1);
     #(2000.0);
 
     $display("- core reset with a beam word valid");
-    wait (beam_valid === 1'b1);
-    #(1.1);
+    deadline = $realtime + 5000.0;
+    while (beam_valid !== 1'b1 && $realtime < deadline)
+      @(negedge clk_core);
+    expect_true("beam word valid", beam_valid);
+    #(0.9);
     pulse_resets(1'b1, 4'b0000, 1'b0);
     #(2000.0);
 
     $display("- all resets together in a request");
-    wait (reg_req === 1'b1);
+    deadline = $realtime + 2000.0;
+    while (reg_req !== 1'b1 && $realtime < deadline)
+      @(posedge clk_reg);
+    expect_true("register request pending", reg_req);
     #(13.7);
     pulse_resets(1'b1, 4'b1111, 1'b1);
     accesses_before_end = accesses;
@@ -454,7 +475,7 @@ module xcheck_tb;
     expect_true("read data checked while acknowledged", read_checks > 0);
     expect_true("register access completes after the last reset", accesses > accesses_before_end);
     $display("- %0d beam words, %0d read data samples, %0d register accesses", beam_words, read_checks, accesses);
-    $display("- %0d core samples with beam data unknown while not valid", data_idle_unknown);
+    $display("- %0d core samples with beam_data, beam_id or beam_sample unknown while beam_valid is low", data_idle_unknown);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(0);
