@@ -13,6 +13,10 @@ import atrato_model as model
 CASES_DIR = os.path.join('tests', 'cases')
 NEVER = 0xFFFFFFFF
 
+# lane file faults and event accesses that only the testbench knows
+FAULT_IDLE = 8
+WAIT_ADDRESS = 0xFFE
+
 XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
 XTALK_SHIFT = 1
 
@@ -38,14 +42,21 @@ def code_taps(chips, rotation=0):
     return taps
 
 
+# Projector x and element y are moved below zero and the other term of each
+# sum by as much above, so the position sign bits are used while every sum
+# and delay stays where the fans were set up for.
+SHIFT_X = 1000
+SHIFT_Y = 700
+
+
 def make_geometry(rng):
-    projectors = [(200 + 1200 * (k & 1), 200 + 1200 * (k >> 1)) for k in range(model.CODES)]
+    projectors = [(200 + 1200 * (k & 1) - SHIFT_X, 200 + 1200 * (k >> 1) + SHIFT_Y) for k in range(model.CODES)]
     elements = []
     for p in range(model.PARTITIONS):
         row = []
         for e in range(model.ELEMENTS):
-            x = 150 * (e & 3) + 700 * (p & 1) + rng.randrange(0, 120)
-            y = 150 * (e >> 2) + 700 * (p >> 1) + rng.randrange(0, 120)
+            x = 150 * (e & 3) + 700 * (p & 1) + rng.randrange(0, 120) + SHIFT_X
+            y = 150 * (e >> 2) + 700 * (p >> 1) + rng.randrange(0, 120) - SHIFT_Y
             row.append((x, y))
         elements.append(row)
     return projectors, elements
@@ -235,8 +246,40 @@ def write_case(root, name, case, epochs, channels, seed):
 
 # runs
 
+def model_lanes(lanes):
+    # an idle inside the payload loses the frame after its index, as a check byte error does
+    return [[(index, model.FAULT_CHECK if fault == FAULT_IDLE else fault, samples) for index, fault, samples in frames]
+            for frames in lanes]
+
+
+def model_events(events):
+    # the accesses behind a wait are taken when the earliest lane has accepted the frame, so D is its due index
+    result = []
+    moved_to = {}
+    for output, address, data in events:
+        if address == WAIT_ADDRESS:
+            moved_to[output] = model.due_index(data)
+            continue
+        if output in moved_to:
+            assert address in (0x00C,) or 0x100 <= address <= 0x10E, 'access 0x%03x behind a wait' % address
+            output = moved_to[output]
+        result.append((output, address, data))
+    return result
+
+
+def idle_flags(lanes, flags_set, flags_clear):
+    # whether an idle inside a frame counts as a code or check error is not predicted
+    for p, frames in enumerate(lanes):
+        if any(fault == FAULT_IDLE for _, fault, _ in frames):
+            assert not any(fault == model.FAULT_CHECK for _, fault, _ in frames)
+            mask = (1 << (model.CODE_ERR + p)) | (1 << (model.CHECK_ERR + p))
+            flags_set &= ~(1 << (model.CHECK_ERR + p))
+            flags_clear &= ~mask
+    return flags_set, flags_clear
+
+
 def simulate(case, channels, overruns_possible=False):
-    lanes = case['lanes']
+    lanes = model_lanes(case['lanes'])
     count = len(lanes[0])
     base = lanes[0][0][0]
     reset_frame = case.get('reset_frame')
@@ -248,9 +291,10 @@ def simulate(case, channels, overruns_possible=False):
         spans = [(case['firsts'], range(reset_position - 1)),
                  ([reset_frame] * model.PARTITIONS, range(reset_position, count))]
     for number, (firsts, positions) in enumerate(spans):
-        events = case['events'] if number == 0 else []
+        events = model_events(case['events']) if number == 0 else []
         epoch = model.run_epoch(lanes, firsts, positions, case['registers'], events, channels, overruns_possible)
-        epoch.flags_set, epoch.flags_clear = model.expected_flags(epoch, lanes, firsts, positions, overruns_possible)
+        flags = model.expected_flags(epoch, lanes, firsts, positions, overruns_possible)
+        epoch.flags_set, epoch.flags_clear = idle_flags(case['lanes'], *flags)
         epochs.append(epoch)
     if reset_frame is not None:
         last = epochs[0].outputs[-1].m
@@ -272,18 +316,17 @@ def check_geometry(projectors, elements, channels):
     assert phases == set(range(64)), 'phase indices miss %s' % sorted(set(range(64)) - phases)
 
 
-def choose_out_shift(epochs):
-    # smallest shift that leaves at most 0.2% of the words of a unit-gain run saturated
+def choose_out_shift(outputs, gain=256, fraction=0.998):
+    # smallest shift that leaves at most 1 - fraction of the words saturated at this gain
     values = []
-    for epoch in epochs:
-        for output in epoch.outputs:
-            for b in range(model.BEAMS):
-                for c in range(len(output.partials[0][b])):
-                    beam = model.combine([output.partials[p][b][c] for p in range(model.PARTITIONS)],
-                                         output.participating)
-                    values.append(max(abs(beam[0]), abs(beam[1])))
+    for output in outputs:
+        for b in range(model.BEAMS):
+            for c in range(len(output.partials[0][b])):
+                beam = model.combine([output.partials[p][b][c] for p in range(model.PARTITIONS)],
+                                     output.participating)
+                values.append(max(abs(beam[0]), abs(beam[1])) * gain >> 8)
     values.sort()
-    limit = values[int(len(values) * 0.998)]
+    limit = values[int(len(values) * fraction)]
     shift = 0
     while (limit >> shift) > 32767:
         shift += 1
@@ -309,11 +352,21 @@ def build_cases(channels, seed):
 
     # the output shift of every run comes from a unit-gain pass of the workload
     trial = plain('workload', 1000, 48, [1002] * 4)
-    out_shift = choose_out_shift(simulate(trial, channels))
+    out_shift = choose_out_shift([output for epoch in simulate(trial, channels) for output in epoch.outputs])
 
     cases = {}
     cases['workload'] = plain('workload', 1000, 48, [1002] * 4, out_shift=out_shift)
-    cases['skew'] = plain('skew', 2000, 44, [2003, 2002, 2003, 2002], out_shift=out_shift)
+
+    # A commit in the skew window of frame 2023: lane 0 has accepted it and lane 1 has not, so D is 505
+    # only if the latest due index is taken.
+    skew_taps = code_taps(codes[2], rotation=6)
+    skew_events = [
+        (504, 0x104, skew_taps & 0xFFFFFFFF),
+        (504, 0x105, skew_taps >> 32),
+        (504, WAIT_ADDRESS, 2023),
+        (504, 0x00C, 1),
+    ]
+    cases['skew'] = plain('skew', 2000, 44, [2003, 2002, 2003, 2002], out_shift=out_shift, events=skew_events)
     cases['reset_core'] = plain('reset_core', 3000, 48, [3002] * 4, out_shift=out_shift, reset_frame=3019)
     cases['reset_lane'] = plain('reset_lane', 4000, 44, [4002] * 4, out_shift=out_shift,
                                 faults={(0, 4009): model.FAULT_RESET, (1, 4013): model.FAULT_RESET,
@@ -322,7 +375,8 @@ def build_cases(channels, seed):
     cases['reset_all'] = plain('reset_all', 6000, 48, [6002] * 4, out_shift=out_shift, reset_frame=6019)
     cases['lane_fault'] = plain('lane_fault', 65520, 44, [65522] * 4, out_shift=out_shift,
                                 faults={(0, 65529): model.FAULT_START, (3, 65530): model.FAULT_LOCK,
-                                        (1, 65534): model.FAULT_CHECK, (2, 1): model.FAULT_CODE})
+                                        (1, 65534): model.FAULT_CHECK, (2, 1): model.FAULT_CODE,
+                                        (2, 9): FAULT_IDLE})
     cases['backpressure'] = plain('backpressure', 8000, 48, [8002] * 4, out_shift=out_shift)
 
     # fan, projector and element writes from 2253, new taps from 2255
@@ -330,8 +384,8 @@ def build_cases(channels, seed):
     config_events = [
         (2252, 0x120, fan_words((-2900, 500, 92, 0, 1880))[0]),
         (2252, 0x126, fan_words(FANS[1])[2] - 300),
-        (2252, 0x112, position_word((260, 1450))),
-        (2252, 0x213, position_word((620, 930))),
+        (2252, 0x112, position_word((-740, -350))),
+        (2252, 0x213, position_word((-380, 230))),
         (2252, 0x128, fan_words(FANS[2])[0]),
         (2252, model.READ_BASE + 0x000, model.ID_BASE + channels),
         (2252, model.READ_BASE + 0x001, 1),
@@ -360,16 +414,29 @@ def build_cases(channels, seed):
     lost[(1, 11067)] = model.FAULT_MISSING
     cases['lost_last_frame'] = plain('lost_last_frame', 11000, 76, [11002] * 4, out_shift=out_shift, faults=lost)
 
-    gain_registers = base_registers(channels, codes, projectors, elements, out_shift + 2,
-                                    extra=[(0x008, 64), (0x009, 96), (0x00A, 0x0A00)])
+    # The ramp restarts at 3004, runs through bits 8 to 14 and is clamped at GAIN_MAX from 3009. The output
+    # shift goes up by one in the middle of 3006, to one below the shift that would leave 15% of the words of
+    # 3007 and 3008 clipped at their largest gain, so a few of them clip and most do not.
+    gain_start = 0x0150
+    gain_slope = 0x0E00
+    gain_max = 0x3A55
+    gain_extra = [(0x008, gain_start), (0x009, gain_slope), (0x00A, gain_max)]
+    gain_trial = plain('gain_ramp', 12000, 44, [12002] * 4, amplitude=2600.0,
+                       registers=finish_registers(replace_access(
+                           base_registers(channels, codes, projectors, elements, 0), 0x10E, 0)))
+    gain_shift = choose_out_shift(simulate(gain_trial, channels)[0].outputs[6:8], gain=14672, fraction=0.85) - 2
+    gain_registers = base_registers(channels, codes, projectors, elements, gain_shift, extra=gain_extra)
     gain_registers = finish_registers(replace_access(gain_registers, 0x10E, 0))
     gain_events = [
+        (3003, model.PING_ADDRESS, 0),
+        (3003, model.READ_BASE + 0x009, gain_slope),
+        (3003, model.READ_BASE + 0x00A, gain_max),
+        (3006, 0x00B, gain_shift + 1),
+        (3006, model.READ_BASE + 0x00B, gain_shift + 1),
         (3008, 0x10E, 7),
         (3008, 0x00C, 1),
-        (3006, model.PING_ADDRESS, 0),
-        (3006, model.READ_BASE + 0x009, 96),
     ]
-    cases['gain_ramp'] = plain('gain_ramp', 12000, 44, [12002] * 4, out_shift=out_shift, registers=gain_registers,
+    cases['gain_ramp'] = plain('gain_ramp', 12000, 44, [12002] * 4, registers=gain_registers,
                                events=gain_events, amplitude=2600.0)
     return cases
 

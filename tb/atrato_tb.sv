@@ -255,6 +255,8 @@ module atrato_tb;
     bit done;
     if (addr == 12'hFFF) begin
       pulse_ping();
+    end else if (addr == 12'hFFE) begin
+      wait_accepted(int'(data));
     end else if (addr[11]) begin
       host.access(0, {1'b0, addr[10:0]}, '0, value, done);
       if (!done)
@@ -272,14 +274,38 @@ module atrato_tb;
 
   // After a core reset the whole list must complete within 50 us, because
   // the case expects its commit before the first output.
-  task automatic perform_registers();
-    realtime start_time;
-    start_time = $realtime;
+  task automatic perform_registers(input realtime start_time);
     for (int i = 0; i < register_count; i++)
       perform(regs[i][43:32], regs[i][31:0], $sformatf("regs.hex line %0d", i));
     $display("%t %0d register accesses done in %0.0f ns", $realtime, register_count, $realtime - start_time);
     if ($realtime - start_time > 50000.0)
       fail("register list took longer than 50 us");
+  endtask
+
+  // Returns once the lane with the least skew has accepted the frame, while
+  // the lane with the most skew has yet to send its check byte.
+  task automatic wait_accepted(input int frame);
+    int earliest;
+    int latest;
+    int row;
+    realtime accepted;
+    earliest = 0;
+    latest = 0;
+    for (int n = 1; n < 4; n++) begin
+      if (rx_skew[n] < rx_skew[earliest])
+        earliest = n;
+      if (rx_skew[n] > rx_skew[latest])
+        latest = n;
+    end
+    if ((rx_skew[latest] - rx_skew[earliest]) * GROUP_NS < 2000.0)
+      fail($sformatf("wait for frame %0d needs lanes skewed by more than 2 us", frame));
+    row = (frame - first_frame) & 65535;
+    accepted = lane0.time_base + row * FRAME_NS + rx_skew[earliest] * GROUP_NS + 75 * rx_period_ns[earliest];
+    if (accepted < $realtime)
+      fail($sformatf("wait for frame %0d began after the frame was accepted", frame));
+    else
+      #(accepted - $realtime);
+    $display("%t frame %0d accepted in lane %0d, not yet in lane %0d", $realtime, frame, earliest, latest);
   endtask
 
   task automatic perform_events(input int output_index);
@@ -295,6 +321,25 @@ module atrato_tb;
     if ((data & mask) !== (value & mask))
       fail($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h",
                      what, addr, data, value, mask));
+  endtask
+
+  // Register values right after a core reset, before any lane can deliver a
+  // frame. Lane lock is left out after a reset of the core alone.
+  task automatic check_reset_values(input bit check_lock, input string when);
+    logic [31:0] status_mask;
+    status_mask = check_lock ? 32'hFFFF_FFFF : 32'hFFFF_FFF0;
+    expect_read(12'h002, status_mask, 32'h0, {"STATUS ", when});
+    expect_read(12'h003, 32'hFFFF_FFFF, 32'h0, {"FLAGS ", when});
+    expect_read(12'h005, 32'hFFFF_FFFF, 32'h0, {"START ", when});
+    expect_read(12'h006, 32'hFFFF_FFFF, 32'h0, {"OUTPUT ", when});
+    for (int n = 0; n < 4; n++)
+      expect_read(12'(12'h010 + n), 32'hFFFF_FFFF, 32'h0, $sformatf("LANE%0d %s", n, when));
+    expect_read(12'h001, 32'hFFFF_FFFF, 32'h0, {"CONTROL ", when});
+    expect_read(12'h004, 32'hFFFF_FFFF, 32'd16800, {"START_TIMEOUT ", when});
+    expect_read(12'h008, 32'hFFFF_FFFF, 32'd256, {"GAIN_START ", when});
+    expect_read(12'h009, 32'hFFFF_FFFF, 32'h0, {"GAIN_SLOPE ", when});
+    expect_read(12'h00A, 32'hFFFF_FFFF, 32'h0000_FFFF, {"GAIN_MAX ", when});
+    expect_read(12'h00B, 32'hFFFF_FFFF, 32'h0, {"OUT_SHIFT ", when});
   endtask
 
   // case loading
@@ -818,6 +863,112 @@ module atrato_tb;
     end
   end
 
+  // STATUS while a lane is out of lock, read one code group after the last
+  // invalid one, midway between the loss of lock and the relock
+  task automatic check_unlocked(input int n);
+    logic [31:0] value;
+    #(rx_period_ns[n]);
+    if (host.serving != host.next_ticket)
+      fail($sformatf("register port busy, STATUS not read while lane %0d is out of lock", n));
+    host.read(12'h002, value);
+    $display("%t lane %0d out of lock, STATUS 0x%08h", $realtime, n, value);
+    if (value[n])
+      fail($sformatf("STATUS 0x%08h shows lane %0d locked after four code errors", value, n));
+  endtask
+
+  initial forever begin
+    @(lane0.lock_dropped);
+    check_unlocked(0);
+  end
+
+  initial forever begin
+    @(lane1.lock_dropped);
+    check_unlocked(1);
+  end
+
+  initial forever begin
+    @(lane2.lock_dropped);
+    check_unlocked(2);
+  end
+
+  initial forever begin
+    @(lane3.lock_dropped);
+    check_unlocked(3);
+  end
+
+  // Elastic buffer limits, with lane clocks at 25 MHz and RUN clear so that
+  // no output starts. The matched filter holds the raw history for about 2 us
+  // after frame 4m+3. With frames one period apart that falls in the idle
+  // gap, whose K28.5 are dropped, so no buffer may overflow. With frames back
+  // to back about 50 bytes arrive meanwhile, so every buffer must overflow.
+  // The first frames back to back stop one frame after the next 4m+3, so
+  // that each buffer overflows once, at the read pointer that whole frames
+  // leave.
+  task automatic buffer_limits();
+    logic [31:0] flags;
+    realtime base;
+    int last;
+    int count;
+    host.write(12'h001, 32'h0);
+    deadline = $realtime + 250000.0;
+    if (lane0.row != lane0.frame_count || lane1.row != lane1.frame_count ||
+        lane2.row != lane2.frame_count || lane3.row != lane3.frame_count)
+      fail("lane files not sent in full ahead of the buffer limits");
+
+    base = $realtime + 3000.0 - lane0.frame_count * FRAME_NS;
+    lane0.time_base = base;
+    lane1.time_base = base;
+    lane2.time_base = base;
+    lane3.time_base = base;
+    lane0.launch_ns = 8.0;
+    lane1.launch_ns = 11.0;
+    lane2.launch_ns = 14.0;
+    lane3.launch_ns = 17.0;
+    for (int n = 0; n < 4; n++)
+      rx_period_ns[n] = 40.0;
+    last = int'(lane0.frames[lane0.frame_count - 1][527:512]);
+    count = 8 + ((3 - last - 8) & 3);
+    lane0.append_frames(count);
+    lane1.append_frames(count);
+    lane2.append_frames(count);
+    lane3.append_frames(count);
+    #(count * FRAME_NS + 5000.0);
+    host.read(12'h003, flags);
+    $display("%t after frames one period apart FLAGS 0x%08h", $realtime, flags);
+    if (flags[11:8] != 4'h0)
+      fail($sformatf("OVERFLOW 0x%01h after frames at 25 MHz one frame period apart", flags[11:8]));
+
+    count = 5;
+    lane0.append_frames(count);
+    lane1.append_frames(count);
+    lane2.append_frames(count);
+    lane3.append_frames(count);
+    lane0.back_to_back = 1;
+    lane1.back_to_back = 1;
+    lane2.back_to_back = 1;
+    lane3.back_to_back = 1;
+    #(count * 80 * 40.0 + 5000.0);
+    host.read(12'h003, flags);
+    $display("%t after %0d frames back to back FLAGS 0x%08h", $realtime, count, flags);
+    if (flags[11:8] != 4'hF)
+      fail($sformatf("OVERFLOW 0x%01h after frames at 25 MHz back to back, expected 0xf", flags[11:8]));
+
+    // two more rounds, cleared in between, from whatever read pointer the
+    // lost bytes have left
+    for (int round = 0; round < 2; round++) begin
+      host.write(12'h003, 32'h0000_FF00);
+      lane0.append_frames(8);
+      lane1.append_frames(8);
+      lane2.append_frames(8);
+      lane3.append_frames(8);
+      #(8 * 80 * 40.0 + 5000.0);
+      host.read(12'h003, flags);
+      $display("%t after 8 more frames back to back FLAGS 0x%08h", $realtime, flags);
+      if (flags[11:8] != 4'hF)
+        fail($sformatf("OVERFLOW 0x%01h after 8 more frames back to back, expected 0xf", flags[11:8]));
+    end
+  endtask
+
   // register resets in each phase of a handshake
   task automatic register_reset_step(input int index);
     int step;
@@ -885,7 +1036,10 @@ module atrato_tb;
       rst_reg_n = 1;
       @(posedge clk_reg);
       fork
-        perform_registers();
+        begin
+          check_reset_values(0, "after all resets");
+          perform_registers(assert_time + 500.0);
+        end
         begin
           #(assert_time + 500.0 - $realtime);
           rst_core_n = 1;
@@ -908,7 +1062,8 @@ module atrato_tb;
           #500.0;
           rst_core_n = 1;
           @(posedge clk_reg);
-          perform_registers();
+          check_reset_values(0, "after the core reset");
+          perform_registers(assert_time + 500.0);
         end
       join
     end
@@ -979,6 +1134,7 @@ module atrato_tb;
     logic [31:0] flags;
     int missed;
     host.read(12'h003, flags);
+    $display("%t FLAGS 0x%08h at the end of the run", $realtime, flags);
     if ((flags & flags_set) != flags_set)
       fail($sformatf("FLAGS 0x%08h lacks bits 0x%08h", flags, flags_set & ~flags));
     if ((flags & flags_clear) != 0)
@@ -1038,7 +1194,8 @@ module atrato_tb;
     rst_core_n = 1;
     @(posedge clk_reg);
     expect_read(12'h000, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    perform_registers();
+    check_reset_values(1, "after reset");
+    perform_registers($realtime);
     stream_running = 1;
 
     setup_lanes();
@@ -1058,6 +1215,8 @@ module atrato_tb;
       #1000.0;
     #2000.0;
     final_checks();
+    if (test_name == "skew")
+      buffer_limits();
     errors += host.errors;
     if (errors == 0)
       $display("BENCH PASS");

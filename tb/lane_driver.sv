@@ -15,6 +15,7 @@ module lane_driver (
   localparam int FAULT_MISSING = 5;
   localparam int FAULT_RESET = 6;
   localparam int FAULT_DEAD = 7;
+  localparam int FAULT_IDLE = 8;
 
   localparam int MAX_FRAMES = 1024;
 
@@ -27,6 +28,14 @@ module lane_driver (
   realtime launch_ns = 20.0;
   int skew_groups = 0;
   int code_error_position = 9;
+  int idle_position = 20;
+
+  // frames back to back, 8 idles apart, instead of one per frame period
+  bit back_to_back = 0;
+  int idle_count = 0;
+
+  // the last invalid code group of a loss of lock has been sent
+  event lock_dropped;
 
   // lane reset of fault 6, from code group 20 of the frame
   realtime reset_phase_ns = 1.0;
@@ -49,6 +58,17 @@ module lane_driver (
 
   function automatic realtime frame_time(input int index);
     return time_base + index * FRAME_NS + skew_groups * nominal_ns;
+  endfunction
+
+  // more frames after the last one, indices continuing, payload from the first rows
+  function automatic void append_frames(input int count);
+    logic [15:0] index;
+    index = frames[frame_count - 1][527:512];
+    for (int j = 0; j < count; j++) begin
+      index++;
+      frames[frame_count + j] = {8'd0, index, frames[j][511:0]};
+    end
+    frame_count += count;
   endfunction
 
   // 8b/10b tables in abcdei and fghj order, column for negative disparity
@@ -195,10 +215,12 @@ module lane_driver (
     logic [9:0] group;
     if (dead)
       return 10'h000;
-    if (!in_frame && row < frame_count && enabled && $realtime >= frame_time(row)) begin
+    if (!in_frame && row < frame_count && enabled &&
+        (back_to_back ? idle_count >= 8 : $realtime >= frame_time(row))) begin
       build_frame(row);
       in_frame = 1;
       position = 0;
+      idle_count = 0;
       if (frame_fault == FAULT_MISSING || frame_fault == FAULT_DEAD)
         in_frame = 0;
       if (frame_fault == FAULT_DEAD)
@@ -207,8 +229,10 @@ module lane_driver (
       if (dead)
         return 10'h000;
     end
-    if (!in_frame)
+    if (!in_frame) begin
+      idle_count++;
       return encode(8'hBC, 1);
+    end
 
     if (frame_fault == FAULT_START && position == 0)
       group = encode(8'h00, 0);
@@ -216,6 +240,8 @@ module lane_driver (
       group = invalid_code();
     else if (frame_fault == FAULT_LOCK)
       group = invalid_code();
+    else if (frame_fault == FAULT_IDLE && position == idle_position)
+      group = encode(8'hBC, 1);
     else if (frame_fault == FAULT_RESET && position >= 20)
       group = encode(8'hBC, 1);
     else
@@ -223,8 +249,10 @@ module lane_driver (
     if (frame_fault == FAULT_RESET && position == 20)
       reset_request = 1;
     position++;
-    if (frame_fault == FAULT_LOCK && position == 8)
+    if (frame_fault == FAULT_LOCK && position == 8) begin
       in_frame = 0;
+      -> lock_dropped;
+    end
     if (frame_fault == FAULT_RESET && position == 21)
       in_frame = 0;
     if (position == FRAME_GROUPS)
