@@ -227,8 +227,8 @@ A frame is accepted when its start of frame is followed by 67 data code groups
 and the check byte matches. A frame is lost when the start of frame is
 corrupted, a code error or any K code falls inside it, the check byte does not
 match, or the lane loses lock or is reset during it. A lost frame leaves its
-samples zero in the raw history. Idles inside a frame are code errors of the
-frame, not idles.
+samples zero in the raw history. A K28.5 inside a frame ends the frame as lost
+but is not counted as a code error (``CODE_ERR``) or toward loss of lock.
 
 Sample and output indices. An output sample m is formed from input samples
 ``4m-60`` to ``4m+3`` (64 taps). Output indices are 14 bits, and ``beam_sample``
@@ -258,7 +258,8 @@ Matched filter. For output m, code k, element e:
 ``f_k,e[m] = sum over n = 0..63 of h_k[n] * x_e[4m + 3 - n]``
 
 with ``h_k[n] = +1`` where bit n of code k's taps is 0 and ``-1`` where it is 1.
-I and Q are filtered alike. The result fits 22 bits.
+I and Q are filtered alike. The result is ``sat_22`` of the sum, which differs
+from the sum only when all 64 taps meet -32768 with the sign that adds it.
 
 Cross-talk correction, per element, with real coefficients ``c_kj`` (16-bit
 two's complement, 14 fractional bits) applied to complex data:
@@ -306,7 +307,8 @@ Combining and gain. The top adds the partials of the participating partitions:
 
 and writes ``sat_16((B * g[m] + 2^(7 + os)) >>> (8 + os))`` for I and Q, where
 g[m] is the output's gain (16 bits, unsigned, 8 fractional bits) and os is
-``OUT_SHIFT`` (0 to 15). A clipped word sets the sticky flag ``OUT_SAT``.
+``OUT_SHIFT`` (0 to 15), both taken when the output starts. A clipped word
+sets the sticky flag ``OUT_SAT``.
 
 Gain ramp. A gain register is loaded with ``GAIN_START`` by ``ping_start``.
 Each output sample takes the register's value when it starts, and the register

@@ -111,8 +111,7 @@ def matched_filter(code_taps, history):
             else:
                 real -= sample[0]
                 imag -= sample[1]
-        assert -(1 << 21) <= real < (1 << 21) and -(1 << 21) <= imag < (1 << 21)
-        results.append((real, imag))
+        results.append((sat(real, 22), sat(imag, 22)))
     return results
 
 

@@ -48,6 +48,13 @@ def test_matched_filter_and_cross_talk_by_hand():
     assert corrected == [(101, -50), (950, 25), (7, -7), (0, 0)]
 
 
+def test_matched_filter_saturates_at_22_bits():
+    history = [(-32768, 32767)] * 64
+    all_minus = (1 << 64) - 1
+    assert model.matched_filter([all_minus, 0, 0, 0], history)[0] == ((1 << 21) - 1, -32767 * 64)
+    assert model.matched_filter([0, 0, 0, 0], history)[0] == (-(1 << 21), 32767 * 64)
+
+
 def test_ve_shift_round_saturate():
     assert model.ve_value(5, 1) == (3, False)
     assert model.ve_value(-5, 1) == (-2, False)
