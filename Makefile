@@ -3,14 +3,13 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 VENV := build/venv
-THREADS ?= 4
 
-.PHONY: all ci cases cases-check model-test lock-check early check-floorplan signoff views clean
+.PHONY: all ci cases cases-check model-test signoff-ci early clean
 
 all: ci
 
 include tb/bench.mk
--include flow/flow.mk
+include flow/flow.mk
 include tests/xcheck/xcheck.mk
 
 $(VENV)/ok:
@@ -30,11 +29,18 @@ cases-check: $(VENV)/ok
 model-test: $(VENV)/ok
 	$(VENV)/bin/python -m pytest -q model
 
-lock-check:
-	signoff run signoff/lane_partition.toml --only lock,design,bench --out build/signoff/ci_lane_partition
-	signoff run signoff/atrato_bf.toml --only lock,design,bench --out build/signoff/ci_atrato_bf
+SIGNOFF_CI = lock,design,bench,mutants
 
-ci: cases-check model-test lock-check
+signoff-ci:
+	signoff run signoff/lane_partition.toml --only $(SIGNOFF_CI) --out build/signoff/ci_lane_partition
+	signoff run signoff/atrato_bf.toml --only $(SIGNOFF_CI) --out build/signoff/ci_atrato_bf
+
+# constraints and taps before routing: the placed partition, the synthesized top
+early: place-lane_partition synth-atrato_bf
+	signoff run signoff/lane_partition.toml --early build/lane_partition/placed.odb
+	signoff run signoff/atrato_bf.toml --early build/atrato_bf/synth.v
+
+ci: cases-check model-test xcheck signoff-ci place-lane_partition check-floorplan-lane_partition early
 
 clean:
 	rm -rf build/*
