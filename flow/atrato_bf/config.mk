@@ -1,0 +1,65 @@
+export DESIGN_NAME = atrato_bf
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export BLOCK_DIR := $(PROJECT_DIR)/flow/atrato_bf
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/lane_partition/views
+
+# sources
+RTL_LIST ?= $(PROJECT_DIR)/design.json
+# The partition comes from its view; read as a black box from its RTL it
+# would drag its generate variables in as parameters.
+export VERILOG_FILES ?= $(filter-out %/rtl/lane_partition.sv,$(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_LIST))))
+export FUNC_SDC = $(PROJECT_DIR)/constraints/atrato_bf.func.sdc
+export SDC_FILE = $(BLOCK_DIR)/flow.sdc
+
+# partitions, hard macros from their own abstract
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
+# Synthesis still reads the partition's submodules, which name the SRAM, so
+# the SRAM's typical view is loaded to keep them legal.
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lane_partition_typ.lib
+export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/lane_partition_typ.lib $(SRAM_LIB)
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/lane_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/lane_partition_fast.lib
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7440
+
+# floorplan
+# the corner region's own utilization, which sets its height
+export TOP_UTILIZATION_TARGET = 0.50
+# Placement buffers, the clock tree and hold repair add to the synthesized
+# cell area and its scan twins before sign-off measures utilization.
+export REPAIR_GROWTH = 1.20
+export PARTITION_CHANNEL = 40
+export EDGE_CHANNEL = 100
+export EDGE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+# Pins are placed by script inside the floorplan step. Given as a footprint
+# script, ORFS leaves them where they are at placement, and without the
+# additional files it loads no pad views.
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+export TAPCELL_TCL = $(BLOCK_DIR)/rows.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl

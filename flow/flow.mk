@@ -1,0 +1,104 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+FLOW_THREADS ?= 8
+
+STAGE = $(FLOW_DIR)/stage.sh
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+export NUM_CORES = $(FLOW_THREADS)
+RTL_OF = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# One set of stage targets for each level. Each stage saves its database
+# under build/LEVEL/ and feeds it to the ORFS work area of the next stage,
+# so a stage reruns only when the content of its inputs changes. The SDC
+# that OpenSTA writes after the floorplan loses the exceptions on replaced
+# flops, so every later step reads the project's own SDC.
+define level_rules
+$(1)_CONFIG = $(FLOW_DIR)/$(1)/config.mk
+$(1)_BUILD = $(BUILD_DIR)/$(1)
+$(1)_RESULTS = $$($(1)_BUILD)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_RTL = $$(call RTL_OF,$$($(1)_JSON))
+$(1)_ORFS = $(ORFS) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_BUILD)/orfs RTL_LIST=$$($(1)_JSON)
+$(1)_SDC = $(FLOW_DIR)/$(1)/flow.sdc
+$(1)_SDC_INPUTS = $$($(1)_SDC) $(PROJECT_DIR)/constraints/$(1).func.sdc
+$(1)_FLOORPLAN_TCL = $$(addprefix $(FLOW_DIR)/,common/area.tcl common/tracks.tcl common/fastroute.tcl \
+  common/pins.tcl common/scan_replace.tcl $$($(1)_ROWS) $(1)/floorplan.tcl $(1)/pins.tcl $(1)/macros.tcl \
+  $(1)/pdn.tcl)
+$(1)_PLACE_TCL = $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/$(1)/place.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) snapshot-$(1) timing-$(1)
+
+synth-$(1): $$($(1)_DEPENDS)
+	$(STAGE) $$($(1)_BUILD)/synth.v $$($(1)_RTL) $$($(1)_CONFIG) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; $$($(1)_ORFS) do-yosys-canonicalize do-yosys; \
+	    cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_BUILD)/synth.v; \
+	    cp $$($(1)_BUILD)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $$($(1)_BUILD)/synth_stat.txt'
+
+floorplan-$(1): synth-$(1)
+	$(STAGE) $$($(1)_BUILD)/floorplan.odb $$($(1)_BUILD)/synth.v $$($(1)_CONFIG) $$($(1)_SDC_INPUTS) \
+	  $$($(1)_FLOORPLAN_TCL) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; mkdir -p $$($(1)_RESULTS); \
+	    cp $$($(1)_BUILD)/synth.v $$($(1)_RESULTS)/1_2_yosys.v; \
+	    cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
+	    $$($(1)_ORFS) do-1_synth do-2_1_floorplan; \
+	    cp $$($(1)_SDC) $$($(1)_RESULTS)/2_1_floorplan.sdc; \
+	    $$($(1)_ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	      do-2_floorplan do-2_floorplan.sdc; \
+	    cp $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_BUILD)/floorplan.odb'
+
+place-$(1): floorplan-$(1)
+	$(STAGE) $$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/floorplan.odb $$($(1)_CONFIG) $$($(1)_SDC_INPUTS) \
+	  $$($(1)_PLACE_TCL) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/floorplan.odb $$($(1)_RESULTS)/2_floorplan.odb; \
+	    cp $$($(1)_SDC) $$($(1)_RESULTS)/2_floorplan.sdc; \
+	    $$($(1)_ORFS) do-place; \
+	    cp $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/placed.odb'
+
+timing-$(1): place-$(1)
+	REPORT_DB=$$($(1)_BUILD)/placed.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	  REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$($(1)_SLOW_VIEWS)" \
+	  openroad -no_init -exit $(FLOW_DIR)/common/timing_report.tcl > $$($(1)_BUILD)/placed_timing_slow.txt
+	grep -A3 '^tns' $$($(1)_BUILD)/placed_timing_slow.txt
+
+check-floorplan-$(1): place-$(1)
+	LEVEL=$(1) CHECK_DB=$$($(1)_BUILD)/placed.odb openroad -no_init -exit $(FLOW_DIR)/check_floorplan.tcl
+
+snapshot-$(1): place-$(1)
+	$(STAGE) $$($(1)_BUILD)/placed.png $$($(1)_BUILD)/placed.odb $(FLOW_DIR)/common/snapshot.py -- \
+	  bash -c 'set -e; SNAPSHOT_DB=$$($(1)_BUILD)/placed.odb SNAPSHOT_DEF=$$($(1)_BUILD)/placed.def \
+	    openroad -no_init -exit $(FLOW_DIR)/common/snapshot.tcl > $$($(1)_BUILD)/snapshot.log 2>&1; \
+	    klayout -zz -r $(FLOW_DIR)/common/snapshot.py -rd def_file=$$($(1)_BUILD)/placed.def \
+	      -rd png=$$($(1)_BUILD)/placed.png -rd lefs="$$(SNAPSHOT_LEFS) $$($(1)_SNAPSHOT_LEFS)" >> $$($(1)_BUILD)/snapshot.log 2>&1'
+endef
+
+SNAPSHOT_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef)
+
+lane_partition_JSON ?= $(PROJECT_DIR)/designs/lane_partition.json
+lane_partition_ROWS = common/rows.tcl
+lane_partition_SNAPSHOT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+lane_partition_SLOW_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+$(eval $(call level_rules,lane_partition))
+
+# Abstract of the placed partition, one openroad session a corner. Until the
+# partition is routed these views are estimates.
+PARTITION_VIEWS = $(BUILD_DIR)/lane_partition/views
+PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/lane_partition,.lef _slow.lib _fast.lib _typ.lib)
+
+.PHONY: views-lane_partition
+views-lane_partition: place-lane_partition
+	$(STAGE) $(PARTITION_VIEWS)/lane_partition.lef $(BUILD_DIR)/lane_partition/placed.odb \
+	  $(FLOW_DIR)/lane_partition/views.tcl $(PROJECT_DIR)/constraints/lane_partition.func.sdc -- \
+	  bash -c 'set -e; mkdir -p $(PARTITION_VIEWS); for corner in slow fast typ; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(BUILD_DIR)/lane_partition/placed.odb VIEW_DIR=$(PARTITION_VIEWS) \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/lane_partition.func.sdc \
+	    openroad -no_init -threads $$NUM_CORES -exit $(FLOW_DIR)/lane_partition/views.tcl \
+	      > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; done'
+
+atrato_bf_JSON ?= $(PROJECT_DIR)/design.json
+atrato_bf_ROWS = atrato_bf/rows.tcl
+atrato_bf_DEPENDS = views-lane_partition
+atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
+atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
+atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
+$(eval $(call level_rules,atrato_bf))
