@@ -31,6 +31,10 @@ module combiner
 
   // top input register, after the arm route
 
+  // the mask is applied as the partials are registered, so the pair sums are
+  // plain adds between registers in the corner region
+  assign enable = part_valid & mask & {PARTITIONS{accepting}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= '0;
@@ -41,7 +45,9 @@ module combiner
 
   always_ff @(posedge clk) begin
     input_beam <= part_beam;
-    input_data <= part_data;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      input_data[p] <= enable[p] ? part_data[p] : '0;
+    end
   end
 
   // the partitions run in step, so the first valid one gives the beam
@@ -53,8 +59,6 @@ module combiner
       end
     end
   end
-
-  assign enable = input_valid & mask;
 
   // pair sums
 
@@ -71,11 +75,7 @@ module combiner
     for (int k = 0; k < 2; k++) begin
       for (int c = 0; c < BEAM_CHANNELS; c++) begin
         for (int part = 0; part < 2; part++) begin
-          logic signed [24:0] left;
-          logic signed [24:0] right;
-          left = enable[2*k] ? 25'(signed'(input_data[2*k][c][part])) : '0;
-          right = enable[2*k+1] ? 25'(signed'(input_data[2*k+1][c][part])) : '0;
-          pair_sum[k][c][part] <= left + right;
+          pair_sum[k][c][part] <= 25'(signed'(input_data[2*k][c][part])) + 25'(signed'(input_data[2*k+1][c][part]));
         end
       end
     end
@@ -91,11 +91,16 @@ module combiner
     end
   end
 
+  // the sum is held until the next beam, since the gain multiply takes two cycles
   always_ff @(posedge clk) begin
-    sum_beam <= pair_beam;
+    if (pair_valid) begin
+      sum_beam <= pair_beam;
+    end
     for (int c = 0; c < BEAM_CHANNELS; c++) begin
       for (int part = 0; part < 2; part++) begin
-        sum_data[c][part] <= 26'(signed'(pair_sum[0][c][part])) + 26'(signed'(pair_sum[1][c][part]));
+        if (pair_valid) begin
+          sum_data[c][part] <= 26'(signed'(pair_sum[0][c][part])) + 26'(signed'(pair_sum[1][c][part]));
+        end
       end
     end
   end

@@ -29,10 +29,12 @@ module gain
   logic [3:0]                                  output_shift;
   logic [42:0]                                 round_bit;
 
+  logic                                        ping_q;
+  logic                                        start_q;
+
   logic                                        product_valid;
+  logic                                        product_valid_last;
   logic [5:0]                                  product_beam;
-  logic [BEAM_CHANNELS-1:0][1:0][34:0]         product_low;
-  logic [BEAM_CHANNELS-1:0][1:0][34:0]         product_high;
 
   logic                                        total_valid;
   logic [5:0]                                  total_beam;
@@ -42,7 +44,18 @@ module gain
 
   // gain ramp, a ping in the cycle of a start applies to that output
 
-  assign ramp_base = ping_start ? gain_start : ramp;
+  // both are registered once, so the ping input has a whole cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ping_q <= 1'b0;
+      start_q <= 1'b0;
+    end else begin
+      ping_q <= ping_start;
+      start_q <= output_start;
+    end
+  end
+
+  assign ramp_base = ping_q ? gain_start : ramp;
   assign ramp_sum = 17'(ramp_base) + 17'(gain_slope);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,7 +64,7 @@ module gain
       output_gain <= 16'd256;
       output_shift <= 4'd0;
     end else begin
-      if (output_start) begin
+      if (start_q) begin
         output_gain <= ramp_base;
         output_shift <= out_shift;
         if (ramp_sum > 17'(gain_max)) begin
@@ -59,33 +72,27 @@ module gain
         end else begin
           ramp <= ramp_sum[15:0];
         end
-      end else if (ping_start) begin
+      end else if (ping_q) begin
         ramp <= gain_start;
       end
     end
   end
 
-  // multiply, first stage: two 26 x 8 products
+  // multiply over two cycles
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      product_valid_last <= 1'b0;
     end else begin
       product_valid <= sum_valid && accepting;
+      product_valid_last <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     product_beam <= sum_beam;
-    for (int c = 0; c < BEAM_CHANNELS; c++) begin
-      for (int part = 0; part < 2; part++) begin
-        product_low[c][part] <= 35'($signed(sum_data[c][part]) * $signed({1'b0, output_gain[7:0]}));
-        product_high[c][part] <= 35'($signed(sum_data[c][part]) * $signed({1'b0, output_gain[15:8]}));
-      end
-    end
   end
-
-  // multiply, second stage: sum of the halves and the rounding bit
 
   assign round_bit = 43'(1) << (5'd7 + 5'(output_shift));
 
@@ -97,12 +104,24 @@ module gain
     end
   end
 
+  // set_multicycle_path 2 in the constraints covers sum_data to total: the
+  // combiner holds a beam's sum until the next beam, at least 64 cycles later
   always_ff @(posedge clk) begin
     total_beam <= product_beam;
     for (int c = 0; c < BEAM_CHANNELS; c++) begin
       for (int part = 0; part < 2; part++) begin
-        total[c][part] <= {product_high[c][part], 8'd0} + 43'($signed(product_low[c][part])) + round_bit;
+        total[c][part] <= 43'($signed(sum_data[c][part]) * $signed({1'b0, output_gain})) + round_bit;
       end
+    end
+  end
+
+  // a new sum never follows within two cycles, which the multicycle path needs
+  always_ff @(posedge clk) begin
+    if (rst_n && product_valid_last) begin
+      assert (!product_valid);
+    end
+    if (rst_n && product_valid) begin
+      assert (!sum_valid);
     end
   end
 
