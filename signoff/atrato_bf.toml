@@ -23,3 +23,36 @@ name = "lane_partition"
 lef = "build/lane_partition/views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typ.lib" }
+
+# scan ports in the functional mode take the budget of the other ports on their
+# chain's clock: lane chains (4N) that of the code groups, chain 16 that of the
+# register port, the core chains that of the beam stream
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[4]", "scan_in[8]", "scan_in[12]"]
+modes = ["func"]
+input_ns = [2.0, 70.0]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[4]", "scan_out[8]", "scan_out[12]"]
+modes = ["func"]
+output_ns = [0.0, 70.0]
+
+[[timing.port]]
+name = ["scan_in[16]"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out[16]"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.7]
