@@ -287,6 +287,56 @@ Synchronizers sit behind ``sync_2ff``, reset synchronizers behind
 (``sg13g2_slgcp_1``, test enable from ``scan_en``). Clock gates cover the
 matched filter, the cross-talk correction and the beam channels.
 
+Floorplan
+---------
+
+The block is an L around the PHY notch in the north-east. The vertical arm
+holds ``u_lane1`` above the corner region and ``u_lane0`` at its end. The
+horizontal arm holds ``u_lane2`` beside the corner region and ``u_lane3`` at
+its end. All four partitions are placed R0, so one abstract serves all four.
+
+Partition. The two raw-history SRAMs lie side by side along the north edge,
+flush west, with their pins facing south. The two VE SRAMs lie along the
+south edge, flush east (mirrored, pins facing north). The lane logic and the
+elastic buffer are fenced into a 300 x 250 um region at the north-east
+corner, below the lane pins, so that both Gray pointer buses stay short.
+Every core-side pin is on the south edge at its west end, beside the
+partition's holding registers. The core is sized from the synthesized cell
+area without ABC's buffers (721,436 um2 at one channel), the growth of the
+scan flops over plain flops (109,027 um2) and 20% for repair and the clock
+tree, with the four SRAMs (4 x 93,181 um2) at 53% utilization:
+
+``(1.20 x (721,436 + 109,027) + 4 x 93,181) / 0.53 = 2.58 mm2``
+
+At the plan's height-to-width ratio of 0.42 this gives a core of
+2,480.64 x 1,043.28 um. The plan's first estimate of 1.37 mm2 assumed
+350,000 um2 of cells, about 2.6 times too few (see the run record on size).
+
+Top. The partitions are separated by 40 um channels, in which no bus runs
+lengthwise. The west and south edges keep 100 um channels for the arm-end
+buses and their repeaters, and the other edges a 20 um margin. A vertical
+40 um channel holds 166 tracks on each of Metal2 and Metal4, about 100 of them
+usable, against the 223 core-side pins of a partition at one channel (part_
+and stat_ outputs, seq_ and cfg_ inputs, core scan chains), so those buses run
+only in the 100 um edge channels, which hold about 415 tracks a layer. The corner region under
+``u_lane1`` is as wide as the arm and as tall as the top's logic needs at 50%
+utilization with the same 20% growth: 2,490 x 261 um. The top's own logic is
+fenced into it. The bounding box is then 7,670.72 x 2,530.06 um and the notch
+5,060 x 1,359 um, 35.4% of the box (case R11 of the review: two identical,
+unrotated partitions per arm leave at least a third of the box to the notch).
+
+Lanes 0 and 1 enter on the west edge of the notch from north to south, and
+lanes 2 and 3 on its south edge from west to east. The beam stream,
+``ping_start``, the register port, ``clk_core``, ``clk_reg``, their resets and
+the scan ports are on the long south edge along the corner region.
+
+Power. Each partition has Metal1 rails, Metal5 stripes over the logic band and
+across both SRAM strips, where they meet the SRAMs' Metal4 supply pins, and
+TopMetal1 straps, which are its supply pins. The top adds TopMetal2 straps
+across the whole L, joined to the partitions' TopMetal1 by a macro grid. The
+static IR-drop limit of 3% per rail is shared as 1.0% inside a partition and
+2.0% in the top.
+
 Test
 ----
 
