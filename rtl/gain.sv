@@ -35,6 +35,8 @@ module gain
   logic                                        product_valid;
   logic                                        product_valid_last;
   logic [5:0]                                  product_beam;
+  logic [BEAM_CHANNELS-1:0][1:0][34:0]         product_low;
+  logic [BEAM_CHANNELS-1:0][1:0][34:0]         product_high;
 
   logic                                        total_valid;
   logic [5:0]                                  total_beam;
@@ -104,13 +106,22 @@ module gain
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < BEAM_CHANNELS; c++) begin
+      for (int part = 0; part < 2; part++) begin
+        product_low[c][part] = 35'($signed(sum_data[c][part]) * $signed({1'b0, output_gain[7:0]}));
+        product_high[c][part] = 35'($signed(sum_data[c][part]) * $signed({1'b0, output_gain[15:8]}));
+      end
+    end
+  end
+
   // set_multicycle_path 2 in the constraints covers sum_data to total: the
   // combiner holds a beam's sum until the next beam, at least 64 cycles later
   always_ff @(posedge clk) begin
     total_beam <= product_beam;
     for (int c = 0; c < BEAM_CHANNELS; c++) begin
       for (int part = 0; part < 2; part++) begin
-        total[c][part] <= 43'($signed(sum_data[c][part]) * $signed({1'b0, output_gain})) + round_bit;
+        total[c][part] <= {product_high[c][part], 8'd0} + 43'($signed(product_low[c][part])) + round_bit;
       end
     end
   end

@@ -60,9 +60,6 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PLACE_DENSITY = 0.60
-# timing-driven global placement stops with a logger error ('argument not
-# found') once the corner region's group exists; the region already keeps the
-# top's paths short
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl

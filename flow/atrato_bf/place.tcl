@@ -4,30 +4,22 @@
 set_dont_touch [get_nets {rx*_code* clk_rx* rst_rx*_n}]
 
 
-# The top's own logic is fenced into the corner region between u_lane1 and
-# the south edge channel. Left free, the placer drew the combiner's input
-# registers out along the arms towards the far partitions, and the adds behind
-# them then crossed millimetres of wire. The arm routes take the whole cycle
-# from the partitions' holding registers to these input registers instead.
+# The top's own logic is kept in the corner region between u_lane1 and the
+# south edge channel. Left free, the placer drew the combiner's input
+# registers out along the channels towards the far partitions, and the adds
+# behind them then crossed millimetres of wire. The arm routes take the whole
+# cycle from the partitions' holding registers to these input registers
+# instead. An exclusive region with a group made global placement diverge
+# (GPL-0305), so soft blockages cover everything above and east of the corner
+# region: global placement keeps out of them, while repair buffers on the
+# arm routes may still be placed there.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set upper [[$block findInst u_lane1] getBBox]
-set beside [[$block findInst u_lane2] getBBox]
 
-set region [odb::dbRegion_create $block corner_logic]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$upper xMin] [$beside yMin] [$upper xMax] [$upper yMin]
-set group [odb::dbGroup_create $region top_logic]
-
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [string match input* $name] || [string match output* $name]} {
-    continue
-  }
-  $group addInst $inst
-  incr members
+odb::dbBlockage_create $block [$upper xMax] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBlockage_create $block [$core xMin] [$upper yMin] [$upper xMax] [$core yMax]
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
 }
-if {!$members} {
-  error "no top logic found for the corner region"
-}
-puts "corner region: $members cells"
+puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um and east of [ord::dbu_to_microns [$upper xMax]] um"
