@@ -65,10 +65,30 @@ far partitions, and the pair sums behind them crossed several millimetres:
      5.505 v u_combiner/_1668_/Y (sg13g2_nand2_1)
    -10.911   slack (VIOLATED)
 
-The top's own cells are now fenced into the corner region (2,490 x 261 um,
-about 40% full), so that each arm route takes the whole cycle from a
-partition's holding register to the top's input register, as the plan's
-latency budget assumes.
+The top's own cells were then fenced into the corner region (2,490 x 261 um,
+about 40% full) by an exclusive region with a group, so that each arm route
+takes the whole cycle from a partition's holding register to the top's input
+register, as the plan's latency budget assumes. Global placement diverged with
+that group (``[ERROR GPL-0305] RePlAce diverged during gradient descent``),
+and with timing-driven placement the stage stopped earlier on a logger error
+(``argument not found``). Soft blockages over everything above and east of the
+corner region do the same job for global placement and leave the channels
+open to repair buffers.
+
+::
+
+   tns max -54.894
+   wns max -3.877
+   worst slack max -3.877
+
+What remains is of two kinds. The gain product, now two 26 x 8 halves and a
+sum under the two-cycle bound, arrives at 17.3 ns against 13.96 ns
+(``u_gain/total[35]``, slack -3.36 ns). Yosys maps each multiply as rows of
+ripple-carry adds, and this run used no Booth or parallel-prefix mapping. The
+scan inputs and the raw core reset that run to ``u_lane3`` across 5 mm were
+left unbuffered by repair (``u_lane3/scan_in[2]``, 10.9 ns slew, slack
+-3.88 ns). Written as a single 26 x 16 multiply, the gain product also took
+7 minutes of ABC, against 42 s for the whole top as two halves.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +101,13 @@ latency budget assumes.
      - -191.6
    * - mask at the input register, ping registered, two-cycle product
      - -10.911
-     - see text
-   * - top logic fenced into the corner region
-     - see runs.rst
-     - see runs.rst
+     - not recorded
+   * - soft blockages outside the corner region
+     - -3.877
+     - -54.89
+
+The next steps are a carry-save or Booth gain multiplier (or the flow's
+operator mapping) and repeaters on the long port wires to the far partition.
 
 Not run: clock trees, global and detailed routing, the fast corner at
 placement, IR drop.

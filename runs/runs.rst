@@ -47,7 +47,7 @@ available yet. Cell counts exclude the SRAM macros.
      - not run
      - core 2,480.64 x 1,043.28 um, 49.8% utilization
    * - 4
-     - ``atrato_bf``
+     - ``atrato_bf``, as written
      - detailed placement
      - -5.528
      - -191.6
@@ -55,5 +55,32 @@ available yet. Cell counts exclude the SRAM macros.
      - not run
      - not run
      - 7,670.72 x 2,530.06 um bounding box, 18,216 cells of its own
+   * - 5
+     - ``atrato_bf``, mask at the input register, two-cycle gain product
+     - detailed placement
+     - -10.911
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - as run 4
+   * - 6
+     - ``atrato_bf``, exclusive region for the top's logic
+     - global placement, failed (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 7
+     - ``atrato_bf``, soft blockages outside the corner region
+     - detailed placement
+     - -3.877
+     - -54.89
+     - +0.234
+     - not run
+     - not run
+     - as run 4
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 and 4).

@@ -9,25 +9,34 @@ form partial beams. The top deskews the lanes by sample index, adds the four
 partials, applies a time-varying gain and streams 16-bit I/Q beams on
 valid/ready. Configuration comes through a four-phase register port.
 
-![placed atrato_bf](runs/atrato_bf_placed.png)
+![atrato_bf placed: the L of four partitions around the notch, the top's logic in the corner region](runs/atrato_bf_placed.png)
 
-The block is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the sign-off run are still to come. The table below is true
-as of the commit named in its last column.
+The block is **not signed off**. Both levels are synthesized and placed at
+full size with one beam channel. Clock trees, routing, GDS and the whole
+sign-off run are still to come, and the top misses timing at placement. The
+figures below come from the runs recorded in `runs/`, on the commit that
+changed this table.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| bench, 12 runs on RTL | all pass | all pass, 14 s | `signoff --only bench`, see runs/ |
-| `beam_cycles` | at most 8,400 | 4,375 (two channels), 4,348 (one channel) | workload run |
+| bench, 12 runs on the RTL | all pass | all pass, 15 s | `make bench`, `signoff --only bench` |
+| `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| mutants, partition | 26 of 30, 14 of 20 | 24 of 30 (open), 14 of 20 | `signoff --only mutants` |
-| cells, partition (synthesis) | 36,000 planned, 54,000 allowed | see runs/ | flow synthesis |
-| placed setup WNS, slow corner | within 0.37 ns | see runs/ | flow placement |
-| clock trees, routing, GDS, IR drop, DRC, LVS | see doc/plan.rst | not run | open |
+| mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| mutants, partition | 85% of 30, 70% of 20 | 24 of 30 (open), 14 of 20 | `signoff --only mutants` |
+| four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck` |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,872 logic, 49,097 in all | runs/size.rst |
+| cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all | runs/size.rst |
+| cells in all, about 86,000 | 86,000 | about 214,600 before clock trees (open) | runs/size.rst |
+| partition utilization | 53% | 49.8% at placement | floorplan check |
+| placed setup WNS, `lane_partition` | within 0.37 ns (5%) | -0.013 ns | runs/placement.rst |
+| placed setup WNS, `atrato_bf` | within 0.37 ns (5%) | -3.88 ns (open) | runs/placement.rst |
+| channels, pin sides, macro orientation, chains | the plan's floorplan | check passes | `make check-floorplan-*` |
+| clock insertion and skew, Gray bus table, IR drop, DRC, LVS | see `doc/plan.rst` | not run | open |
 
 Open items and their reasons are listed in `signoff/pending` and in
-`runs/runs.rst`.
+`runs/placement.rst`. `BEAM_CHANNELS` is 1, the legal value nearest the
+planned cell count (runs/size.rst).
 
 ## Using it
 
