@@ -106,8 +106,12 @@ left unbuffered by repair (``u_lane3/scan_in[2]``, 10.9 ns slew, slack
      - -3.877
      - -54.89
 
-The next steps are a carry-save or Booth gain multiplier (or the flow's
-operator mapping) and repeaters on the long port wires to the far partition.
+The flow's operator mapping (``SWAP_ARITH_OPERATORS = 1``, parallel-prefix
+adders and Booth multipliers) was tried on the top and stopped at the first
+floorplan step: ``SYNTH_WRAPPED_OPERATORS or SWAP_ARITH_OPERATORS require
+OPENROAD_HIERARCHICAL to be set``. It was taken out again. The next steps are
+a hand-written carry-save gain multiplier, or that mapping with a hierarchical
+database, and repeaters on the long port wires to the far partition.
 
 Not run: clock trees, global and detailed routing, the fast corner at
 placement, IR drop.
