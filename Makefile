@@ -40,7 +40,9 @@ early: place-lane_partition synth-atrato_bf
 	signoff run signoff/lane_partition.toml --early build/lane_partition/placed.odb
 	signoff run signoff/atrato_bf.toml --early build/atrato_bf/synth.v
 
-ci: cases-check model-test xcheck signoff-ci place-lane_partition check-floorplan-lane_partition early
+# CI stops the partition at placement, so the top reads estimated views
+ci: cases-check model-test xcheck signoff-ci
+	$(MAKE) PARTITION_STAGE=placed place-lane_partition check-floorplan-lane_partition early
 
 clean:
 	rm -rf build/*

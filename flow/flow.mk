@@ -19,6 +19,11 @@ $(1)_BUILD = $(BUILD_DIR)/$(1)
 $(1)_RESULTS = $$($(1)_BUILD)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_RTL = $$(call RTL_OF,$$($(1)_JSON))
 $(1)_ORFS = $(ORFS) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_BUILD)/orfs RTL_LIST=$$($(1)_JSON)
+# The clock tree and later steps read backend.mk, which adds the settings of
+# each step so far to config.mk, so that a step's settings redo only the
+# steps from it on.
+$(1)_BACKEND = $(FLOW_DIR)/$(1)/backend.mk
+$(1)_ORFS_BACKEND = $(ORFS) DESIGN_CONFIG=$$(abspath $$($(1)_BACKEND)) WORK_HOME=$$($(1)_BUILD)/orfs RTL_LIST=$$($(1)_JSON)
 $(1)_SDC = $(FLOW_DIR)/$(1)/flow.sdc
 $(1)_SDC_INPUTS = $$($(1)_SDC) $(PROJECT_DIR)/constraints/$(1).func.sdc
 $(1)_FLOORPLAN_TCL = $$(addprefix $(FLOW_DIR)/,common/area.tcl common/tracks.tcl common/fastroute.tcl \
@@ -26,7 +31,8 @@ $(1)_FLOORPLAN_TCL = $$(addprefix $(FLOW_DIR)/,common/area.tcl common/tracks.tcl
   $(1)/pdn.tcl)
 $(1)_PLACE_TCL = $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/$(1)/place.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) snapshot-$(1) timing-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) snapshot-$(1) timing-$(1) \
+  cts-$(1) grt-$(1) route-$(1) final-$(1)
 
 synth-$(1): $$($(1)_DEPENDS)
 	$(STAGE) $$($(1)_BUILD)/synth.v $$($(1)_RTL) $$($(1)_CONFIG) $$($(1)_VIEWS) -- \
@@ -55,6 +61,47 @@ place-$(1): floorplan-$(1)
 	    $$($(1)_ORFS) do-place; \
 	    cp $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/placed.odb'
 
+# From the clock tree on, every step reads tree.sdc, which measures the
+# port budgets against the built tree.
+$(1)_TREE_SDC = $(FLOW_DIR)/common/tree.sdc
+
+cts-$(1): place-$(1)
+	$(STAGE) $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/placed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $$($(1)_SDC_INPUTS) \
+	  $(FLOW_DIR)/common/post_cts.tcl $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/placed.odb $$($(1)_RESULTS)/3_place.odb; \
+	    cp $$($(1)_SDC) $$($(1)_RESULTS)/3_place.sdc; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts" do-cts; \
+	    cp $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/cts.odb'
+
+grt-$(1): cts-$(1)
+	$(STAGE) $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/cts.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $$($(1)_SDC_INPUTS) \
+	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/fastroute.tcl $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/cts.odb $$($(1)_RESULTS)/4_cts.odb; \
+	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/4_cts.sdc; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts" do-5_1_grt; \
+	    cp $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_BUILD)/grt.odb'
+
+route-$(1): grt-$(1)
+	$(STAGE) $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/grt.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $$($(1)_SDC_INPUTS) \
+	  $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/grt.odb $$($(1)_RESULTS)/5_1_grt.odb; \
+	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_1_grt.sdc; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" do-5_2_route do-5_3_fillcell do-5_route; \
+	    cp $$($(1)_RESULTS)/5_route.odb $$($(1)_BUILD)/routed.odb'
+
+final-$(1): route-$(1)
+	$(STAGE) $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/routed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $(FLOW_DIR)/common/final.mk $$($(1)_SDC_INPUTS) \
+	  $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/routed.odb $$($(1)_RESULTS)/5_route.odb; \
+	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route final" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	    for ext in gds v def spef; do cp $$($(1)_RESULTS)/6_final.$$$$ext $$($(1)_BUILD)/final.$$$$ext; done; \
+	    cp $$($(1)_RESULTS)/6_final.odb $$($(1)_BUILD)/final.odb'
+
 timing-$(1): place-$(1)
 	REPORT_DB=$$($(1)_BUILD)/placed.odb REPORT_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc \
 	  REPORT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$($(1)_SLOW_VIEWS)" \
@@ -80,17 +127,22 @@ lane_partition_SNAPSHOT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/R
 lane_partition_SLOW_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 $(eval $(call level_rules,lane_partition))
 
-# Abstract of the placed partition, one openroad session a corner. Until the
-# partition is routed these views are estimates.
+# Abstract of the partition, one openroad session a corner. The routed
+# partition gives the views of record. CI builds the top against views of
+# the placed partition (PARTITION_STAGE=placed), which are estimates; the
+# stage's hash tells the two apart.
+PARTITION_STAGE ?= final
+PARTITION_DB = $(BUILD_DIR)/lane_partition/$(if $(filter placed,$(PARTITION_STAGE)),placed,final).odb
 PARTITION_VIEWS = $(BUILD_DIR)/lane_partition/views
+export PARTITION_VIEWS
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/lane_partition,.lef _slow.lib _fast.lib _typ.lib)
 
 .PHONY: views-lane_partition
-views-lane_partition: place-lane_partition
-	$(STAGE) $(PARTITION_VIEWS)/lane_partition.lef $(BUILD_DIR)/lane_partition/placed.odb \
+views-lane_partition: $(if $(filter placed,$(PARTITION_STAGE)),place,final)-lane_partition
+	$(STAGE) $(PARTITION_VIEWS)/lane_partition.lef $(PARTITION_DB) \
 	  $(FLOW_DIR)/lane_partition/views.tcl $(PROJECT_DIR)/constraints/lane_partition.func.sdc -- \
 	  bash -c 'set -e; mkdir -p $(PARTITION_VIEWS); for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(BUILD_DIR)/lane_partition/placed.odb VIEW_DIR=$(PARTITION_VIEWS) \
+	    VIEW_CORNER=$$corner VIEW_DB=$(PARTITION_DB) VIEW_DIR=$(PARTITION_VIEWS) VIEW_STAGE=$(PARTITION_STAGE) \
 	    VIEW_SDC=$(PROJECT_DIR)/constraints/lane_partition.func.sdc \
 	    openroad -no_init -threads $$NUM_CORES -exit $(FLOW_DIR)/lane_partition/views.tcl \
 	      > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; done'

@@ -24,6 +24,12 @@ lef = "build/lane_partition/views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typ.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its mux-D scan twin after synthesis and stitches the chains by placement; the RTL ties scan_out low"
+
 # scan ports in the functional mode take the budget of the other ports on their
 # chain's clock: lane chains (4N) that of the code groups, chain 16 that of the
 # register port, the core chains that of the beam stream

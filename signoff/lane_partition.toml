@@ -18,6 +18,12 @@ sdc = ["constraints/lane_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its mux-D scan twin after synthesis and stitches the chains by placement; the RTL ties scan_out low"
+
 # port budgets of the hardened partition, split with the top: lane ports are
 # timed at the pin like the block's, core-side ports are registered at both
 # ends and get 60% of the period for the top's wire

@@ -6,3 +6,8 @@ source $::env(FUNC_SDC)
 # than sign-off asks. Sign-off holds both at 0 in the functional mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+
+# The partitions' views give their input pins no slew limit, so the resizer
+# would leave millimetre wires to them unbuffered. This limit makes it put
+# repeaters on them.
+set_max_transition 1.0 [current_design]

@@ -1,0 +1,3 @@
+# finishing
+# metal density fill for the kit's minimum density rules
+export USE_FILL = 1

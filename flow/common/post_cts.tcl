@@ -1,0 +1,12 @@
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once the tree exists and only then is timing repaired.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
