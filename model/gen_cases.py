@@ -15,6 +15,7 @@ NEVER = 0xFFFFFFFF
 
 # lane file faults and event accesses that only the testbench knows
 FAULT_IDLE = 8
+FAULT_RELOCK = 9
 WAIT_ADDRESS = 0xFFE
 
 XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
@@ -121,15 +122,19 @@ class Scene:
         return model.sat(real, 16), model.sat(imag, 16)
 
 
-def make_lanes(scene, first_frame, count, faults):
+def make_lanes(scene, first_frame, count, faults, pinned=()):
     lanes = []
     for p in range(model.PARTITIONS):
         frames = []
         for j in range(count):
             time = first_frame + j
             index = time % model.SAMPLE_RANGE
-            samples = tuple(scene.sample(p, e, time) for e in range(model.ELEMENTS))
-            frames.append((index, faults.get((p, index), faults.get((p, None), model.FAULT_NONE)), samples))
+            samples = [scene.sample(p, e, time) for e in range(model.ELEMENTS)]
+            for partition, elements, first, last, value in pinned:
+                if partition == p and (index - first) % model.SAMPLE_RANGE <= (last - first) % model.SAMPLE_RANGE:
+                    for e in elements:
+                        samples[e] = value
+            frames.append((index, faults.get((p, index), faults.get((p, None), model.FAULT_NONE)), tuple(samples)))
         lanes.append(frames)
     return lanes
 
@@ -246,10 +251,14 @@ def write_case(root, name, case, epochs, channels, seed):
 
 # runs
 
+def model_fault(fault):
+    # an idle inside the payload loses the frame after its index, as a check byte error does, and a lane
+    # that relocks too late for the start of frame never parses it
+    return {FAULT_IDLE: model.FAULT_CHECK, FAULT_RELOCK: model.FAULT_MISSING}.get(fault, fault)
+
+
 def model_lanes(lanes):
-    # an idle inside the payload loses the frame after its index, as a check byte error does
-    return [[(index, model.FAULT_CHECK if fault == FAULT_IDLE else fault, samples) for index, fault, samples in frames]
-            for frames in lanes]
+    return [[(index, model_fault(fault), samples) for index, fault, samples in frames] for frames in lanes]
 
 
 def model_events(events):
@@ -343,8 +352,8 @@ def build_cases(channels, seed):
         return Scene(random.Random('%d-%s' % (seed, name)), codes, projectors, elements, amplitude)
 
     def plain(name, first_frame, count, firsts, faults=None, out_shift=0, registers=None, events=(),
-              reset_frame=None, start_timeout=16800, amplitude=300.0):
-        lanes = make_lanes(scene(name, amplitude), first_frame, count, faults or {})
+              reset_frame=None, start_timeout=16800, amplitude=300.0, pinned=()):
+        lanes = make_lanes(scene(name, amplitude), first_frame, count, faults or {}, pinned)
         if registers is None:
             registers = finish_registers(base_registers(channels, codes, projectors, elements, out_shift))
         return {'lanes': lanes, 'firsts': firsts, 'registers': registers, 'events': list(events),
@@ -370,7 +379,8 @@ def build_cases(channels, seed):
     cases['reset_core'] = plain('reset_core', 3000, 48, [3002] * 4, out_shift=out_shift, reset_frame=3019)
     cases['reset_lane'] = plain('reset_lane', 4000, 44, [4002] * 4, out_shift=out_shift,
                                 faults={(0, 4009): model.FAULT_RESET, (1, 4013): model.FAULT_RESET,
-                                        (2, 4017): model.FAULT_RESET, (3, 4021): model.FAULT_RESET})
+                                        (2, 4017): model.FAULT_RESET, (3, 4021): model.FAULT_RESET,
+                                        (0, 4025): FAULT_RELOCK, (2, 4033): FAULT_RELOCK})
     cases['reset_reg'] = plain('reset_reg', 5000, 40, [5002] * 4, out_shift=out_shift)
     cases['reset_all'] = plain('reset_all', 6000, 48, [6002] * 4, out_shift=out_shift, reset_frame=6019)
     cases['lane_fault'] = plain('lane_fault', 65520, 44, [65522] * 4, out_shift=out_shift,
@@ -417,10 +427,15 @@ def build_cases(channels, seed):
     # The ramp restarts at 3004, runs through bits 8 to 14 and is clamped at GAIN_MAX from 3009. The output
     # shift goes up by one in the middle of 3006, to one below the shift that would leave 15% of the words of
     # 3007 and 3008 clipped at their largest gain, so a few of them clip and most do not.
+    # Elements 2 and 13 of lane 0 hold -32768 over the 64 taps of 3016, and from 3009 the taps of code 2
+    # are all ones and those of code 3 all zeros, so the filter sums of 3016 are +2^21, which saturates,
+    # and -2^21, which does not. From 3015 channel 0 delays seven samples less, so that 3016 itself reads
+    # those VEs of 3016 in most beams.
     gain_start = 0x0150
     gain_slope = 0x0E00
     gain_max = 0x3A55
     gain_extra = [(0x008, gain_start), (0x009, gain_slope), (0x00A, gain_max)]
+    pinned = [(0, (2, 13), 4 * 3016 - 60, 4 * 3016 + 3, (-32768, -32768))]
     gain_trial = plain('gain_ramp', 12000, 44, [12002] * 4, amplitude=2600.0,
                        registers=finish_registers(replace_access(
                            base_registers(channels, codes, projectors, elements, 0), 0x10E, 0)))
@@ -434,10 +449,15 @@ def build_cases(channels, seed):
         (3006, 0x00B, gain_shift + 1),
         (3006, model.READ_BASE + 0x00B, gain_shift + 1),
         (3008, 0x10E, 7),
+        (3008, 0x104, 0xFFFFFFFF),
+        (3008, 0x105, 0xFFFFFFFF),
+        (3008, 0x106, 0),
+        (3008, 0x107, 0),
         (3008, 0x00C, 1),
+        (3014, 0x122, (fans_for(channels)[0][4] - 7 * 256) & 0xFFFF),
     ]
-    cases['gain_ramp'] = plain('gain_ramp', 12000, 44, [12002] * 4, registers=gain_registers,
-                               events=gain_events, amplitude=2600.0)
+    cases['gain_ramp'] = plain('gain_ramp', 12000, 68, [12002] * 4, registers=gain_registers,
+                               events=gain_events, amplitude=2600.0, pinned=pinned)
     return cases
 
 

@@ -499,8 +499,10 @@ module atrato_tb;
           2: fault = int'(lane2.frames[row][535:528]);
           default: fault = int'(lane3.frames[row][535:528]);
         endcase
-        if (fault == 4 || fault == 6) begin
+        if (fault == 4 || fault == 6 || fault == 9) begin
           window_start = lane0.time_base + row * FRAME_NS + rx_skew[n] * GROUP_NS;
+          if (fault == 9)
+            window_start -= 10 * GROUP_NS;
           window_end = window_start + FRAME_NS + 2000.0;
           if (first_word_time >= window_start && first_word_time - (START_BOUND + 10) * core_period_ns <= window_end)
             for (int mask = 0; mask < 16; mask++)
@@ -864,8 +866,9 @@ module atrato_tb;
   end
 
   // STATUS while a lane is out of lock, read one code group after the last
-  // invalid one, midway between the loss of lock and the relock
-  task automatic check_unlocked(input int n);
+  // invalid one (fault 4) or after the start of frame that met the lane one
+  // idle short of lock (fault 9)
+  task automatic check_unlocked(input int n, input string cause);
     logic [31:0] value;
     #(rx_period_ns[n]);
     if (host.serving != host.next_ticket)
@@ -873,27 +876,47 @@ module atrato_tb;
     host.read(12'h002, value);
     $display("%t lane %0d out of lock, STATUS 0x%08h", $realtime, n, value);
     if (value[n])
-      fail($sformatf("STATUS 0x%08h shows lane %0d locked after four code errors", value, n));
+      fail($sformatf("STATUS 0x%08h shows lane %0d locked %s", value, n, cause));
   endtask
 
   initial forever begin
     @(lane0.lock_dropped);
-    check_unlocked(0);
+    check_unlocked(0, "after four code errors");
   end
 
   initial forever begin
     @(lane1.lock_dropped);
-    check_unlocked(1);
+    check_unlocked(1, "after four code errors");
   end
 
   initial forever begin
     @(lane2.lock_dropped);
-    check_unlocked(2);
+    check_unlocked(2, "after four code errors");
   end
 
   initial forever begin
     @(lane3.lock_dropped);
-    check_unlocked(3);
+    check_unlocked(3, "after four code errors");
+  end
+
+  initial forever begin
+    @(lane0.relock_missed);
+    check_unlocked(0, "with two idles between its reset and the start of frame");
+  end
+
+  initial forever begin
+    @(lane1.relock_missed);
+    check_unlocked(1, "with two idles between its reset and the start of frame");
+  end
+
+  initial forever begin
+    @(lane2.relock_missed);
+    check_unlocked(2, "with two idles between its reset and the start of frame");
+  end
+
+  initial forever begin
+    @(lane3.relock_missed);
+    check_unlocked(3, "with two idles between its reset and the start of frame");
   end
 
   // Elastic buffer limits, with lane clocks at 25 MHz and RUN clear so that
@@ -903,7 +926,9 @@ module atrato_tb;
   // to back about 50 bytes arrive meanwhile, so every buffer must overflow.
   // The first frames back to back stop one frame after the next 4m+3, so
   // that each buffer overflows once, at the read pointer that whole frames
-  // leave.
+  // leave. Every burst ends with the frame that lost bytes, and the idles
+  // after it are dropped by the lane, so that frame can only end by
+  // UNDERFLOW, which must then be set in every lane.
   task automatic buffer_limits();
     logic [31:0] flags;
     realtime base;
@@ -935,8 +960,9 @@ module atrato_tb;
     #(count * FRAME_NS + 5000.0);
     host.read(12'h003, flags);
     $display("%t after frames one period apart FLAGS 0x%08h", $realtime, flags);
-    if (flags[11:8] != 4'h0)
-      fail($sformatf("OVERFLOW 0x%01h after frames at 25 MHz one frame period apart", flags[11:8]));
+    if (flags[15:8] != 8'h00)
+      fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 25 MHz one frame period apart",
+                     flags[11:8], flags[15:12]));
 
     count = 5;
     lane0.append_frames(count);
@@ -950,8 +976,9 @@ module atrato_tb;
     #(count * 80 * 40.0 + 5000.0);
     host.read(12'h003, flags);
     $display("%t after %0d frames back to back FLAGS 0x%08h", $realtime, count, flags);
-    if (flags[11:8] != 4'hF)
-      fail($sformatf("OVERFLOW 0x%01h after frames at 25 MHz back to back, expected 0xf", flags[11:8]));
+    if (flags[15:8] != 8'hFF)
+      fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 25 MHz back to back, expected 0xf",
+                     flags[11:8], flags[15:12]));
 
     // two more rounds, cleared in between, from whatever read pointer the
     // lost bytes have left
@@ -964,8 +991,9 @@ module atrato_tb;
       #(8 * 80 * 40.0 + 5000.0);
       host.read(12'h003, flags);
       $display("%t after 8 more frames back to back FLAGS 0x%08h", $realtime, flags);
-      if (flags[11:8] != 4'hF)
-        fail($sformatf("OVERFLOW 0x%01h after 8 more frames back to back, expected 0xf", flags[11:8]));
+      if (flags[15:8] != 8'hFF)
+        fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after 8 more frames back to back, expected 0xf",
+                       flags[11:8], flags[15:12]));
     end
   endtask
 

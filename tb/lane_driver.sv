@@ -16,6 +16,7 @@ module lane_driver (
   localparam int FAULT_RESET = 6;
   localparam int FAULT_DEAD = 7;
   localparam int FAULT_IDLE = 8;
+  localparam int FAULT_RELOCK = 9;
 
   localparam int MAX_FRAMES = 1024;
 
@@ -40,6 +41,18 @@ module lane_driver (
   // lane reset of fault 6, from code group 20 of the frame
   realtime reset_phase_ns = 1.0;
   realtime reset_length_ns = 500.0;
+
+  // Fault 9 holds the lane reset from eight code groups ahead of the start
+  // of frame and releases it midway between the fourth and third clock edges
+  // ahead of it. The two reset synchronizer stages and the input register
+  // take two of the four idles left, so the start of frame meets a lane one
+  // idle short of lock.
+  int relock_count = -1;
+  realtime edge_time = -1.0;
+  realtime period_ns = 0.0;
+
+  // the start of frame of a fault 9 frame has been sent to an unlocked lane
+  event relock_missed;
 
   int row = 0;
   int position = 0;
@@ -211,16 +224,35 @@ module lane_driver (
     reset_n = 1;
   endtask
 
+  function automatic bit relock_ahead();
+    return !in_frame && !dead && enabled && !back_to_back && row < frame_count && period_ns > 0.0 &&
+           int'(frames[row][535:528]) == FAULT_RELOCK && frame_time(row) - $realtime <= 8 * period_ns;
+  endfunction
+
+  task automatic release_relock();
+    #(period_ns / 2.0 - launch_ns);
+    reset_n = 1;
+  endtask
+
   function automatic logic [9:0] next_group();
     logic [9:0] group;
+    bit due;
     if (dead)
       return 10'h000;
-    if (!in_frame && row < frame_count && enabled &&
-        (back_to_back ? idle_count >= 8 : $realtime >= frame_time(row))) begin
+    if (back_to_back)
+      due = idle_count >= 8;
+    else if (relock_count >= 0)
+      due = relock_count == 0;
+    else
+      due = $realtime >= frame_time(row);
+    if (!in_frame && row < frame_count && enabled && due) begin
       build_frame(row);
       in_frame = 1;
       position = 0;
       idle_count = 0;
+      if (relock_count == 0)
+        -> relock_missed;
+      relock_count = -1;
       if (frame_fault == FAULT_MISSING || frame_fault == FAULT_DEAD)
         in_frame = 0;
       if (frame_fault == FAULT_DEAD)
@@ -265,7 +297,20 @@ module lane_driver (
     code = 10'h17C;
     forever begin
       @(posedge clk_rx);
+      if (edge_time >= 0.0)
+        period_ns = $realtime - edge_time;
+      edge_time = $realtime;
       #(launch_ns);
+      if (relock_count > 0) begin
+        relock_count--;
+        if (relock_count == 4)
+          fork
+            release_relock();
+          join_none
+      end else if (relock_count < 0 && relock_ahead()) begin
+        relock_count = 8;
+        reset_n = 0;
+      end
       code = next_group();
       if (reset_request) begin
         reset_request = 0;
