@@ -112,14 +112,3 @@ set read_data [get_cells u_reg_port/read_data*]
 set_max_delay 20.0 -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
 set_false_path -hold -from $read_data -to [get_clocks clk_reg]
 
-# gain multiply
-# The combiner loads a beam's sum only with its valid and holds it until the
-# next beam, at least 64 cycles later, and the output gain and shift change
-# only when an output starts. The product into u_gain/total therefore has two
-# cycles; assertions in the gain unit hold the spacing of the sums.
-set gain_sources [concat \
-  [get_cells u_combiner/sum_data*] \
-  [get_cells {u_gain/output_gain* u_gain/output_shift*}]]
-set gain_products [get_cells u_gain/total*]
-set_multicycle_path 2 -setup -from $gain_sources -to $gain_products
-set_multicycle_path 1 -hold -from $gain_sources -to $gain_products
