@@ -21,6 +21,7 @@ module reg_host (
 
   bit ack_seen = 0;
   logic ack_last = 0;
+  logic reset_last = 0;
   logic req_last = 0;
   realtime edge_time = -1.0;
 
@@ -113,8 +114,12 @@ module reg_host (
   // handshake rules seen at every edge
   always @(posedge clk_reg) begin
     edge_time = $realtime;
-    if (!rst_reg_n && reg_ack)
+    // A reset that is already low at power-up gives the asynchronous clear no
+    // edge, so the port is cleared by the first clock edge inside reset and
+    // is judged from the second.
+    if (!rst_reg_n && reset_last && reg_ack)
       fail("reg_ack high during rst_reg_n");
+    reset_last = !rst_reg_n;
     if (rst_reg_n) begin
       if (reg_ack && !ack_last && !req_last)
         fail("reg_ack rose without a request");
