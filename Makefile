@@ -11,6 +11,7 @@ all: ci
 include tb/bench.mk
 include flow/flow.mk
 include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
 
 $(VENV)/ok:
 	$(PYTHON) -m venv $(VENV)
