@@ -16,6 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 # test mode: reset synchronizers transparent, scan_en timed
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds every raw reset inactive while it shifts. They are timed
+# in the functional mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 [get_ports clk_*]
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
@@ -27,7 +31,7 @@ source /opt/signoff/sdc.tcl
 foreach lane {0 1 2 3} {
   set reference [at_mean_arrival clk_rx$lane]
   set chain [expr {4 * $lane}]
-  set inputs [get_ports "rx${lane}_code* rst_rx${lane}_n scan_in\[$chain\]"]
+  set inputs [get_ports "rx${lane}_code* scan_in\[$chain\]"]
   set_input_delay {*}$reference -max 20.0 $inputs
   set_input_delay {*}$reference -min 0.0 $inputs
   set_output_delay {*}$reference -max 20.0 [get_ports "scan_out\[$chain\]"]
@@ -38,7 +42,7 @@ foreach lane {0 1 2 3} {
 
 # register port and its chain, 20 ns each way
 set reg_reference [at_mean_arrival clk_reg]
-set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_reg_n scan_in[16]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[16]}]
 set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[16]}]
 set_input_delay {*}$reg_reference -max 20.0 $reg_inputs
 set_input_delay {*}$reg_reference -min 0.0 $reg_inputs
@@ -50,7 +54,7 @@ set_input_delay {*}$reg_reference -min 0.0 -add_delay [get_ports scan_en]
 # core ports and core chains, 20 ns each way
 set core_reference [at_mean_arrival clk_core]
 set core_chains {1 2 3 5 6 7 9 10 11 13 14 15 17 18 19}
-set core_inputs [get_ports [concat {beam_ready ping_start rst_core_n} \
+set core_inputs [get_ports [concat {beam_ready ping_start} \
   [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]]
 set core_outputs [get_ports [concat {beam_valid beam_data* beam_id* beam_sample* beam_last} [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]]
 set_input_delay {*}$core_reference -max 20.0 $core_inputs

@@ -13,6 +13,10 @@ set_timing_derate -late 1.05 -net_delay
 # test mode: reset synchronizers transparent, scan_en timed
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both raw resets inactive while it shifts. They are
+# timed in the functional mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_rx_n}]
+
 # drivers and loads
 set clock_ports [get_ports {clk_core clk_rx}]
 set_driving_cell -lib_cell sg13g2_buf_8 $clock_ports
@@ -23,7 +27,7 @@ source /opt/signoff/sdc.tcl
 
 # lane side ports, 20 ns each way
 set rx_reference [at_mean_arrival clk_rx]
-set rx_inputs [get_ports {rx_code* rst_rx_n scan_in[0] scan_en}]
+set rx_inputs [get_ports {rx_code* scan_in[0] scan_en}]
 set_input_delay {*}$rx_reference -max 20.0 $rx_inputs
 set_input_delay {*}$rx_reference -min 0.0 $rx_inputs
 set_output_delay {*}$rx_reference -max 20.0 [get_ports {scan_out[0]}]
@@ -31,7 +35,7 @@ set_output_delay {*}$rx_reference -min 0.0 [get_ports {scan_out[0]}]
 
 # core side ports, 20 ns each way
 set core_reference [at_mean_arrival clk_core]
-set core_inputs [get_ports {cfg_* seq_* rst_core_n scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {cfg_* seq_* scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {part_* stat_* scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_reference -max 20.0 $core_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_inputs

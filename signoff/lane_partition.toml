@@ -18,6 +18,24 @@ sdc = ["constraints/lane_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.wr_gray", "u_elastic_buffer.wr_binary[4]", "u_elastic_buffer.rd_gray", "u_elastic_buffer.overflow_toggle", "u_elastic_buffer.wr_active", "u_lane_rx.locked", "u_lane_rx.code_error_toggle"]
+reason = "Gray pointers of the elastic buffer (synthesis merges the write pointer's top Gray bit with the binary count's), the overflow toggle, the lane side's active level, lane lock and the code error toggle, each into its own sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_core_n"]
+modes = ["func"]
+reason = "each raw reset reaches only its own reset synchronizer and the elastic buffer's peer synchronizer on the far side; both are held inactive while scan shifts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.entries"]
+to = ["u_elastic_buffer.rd_data"]
+reason = "an entry is loaded into the read register only once the synchronized write pointer shows it written, and it is not written again until the synchronized read pointer has passed it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

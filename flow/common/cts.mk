@@ -5,8 +5,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_DIR)/scan_finish.tcl
 export BLOCK_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Routing took up to 0.09 ns of hold slack at the SRAM inputs, so hold is
+# repaired with 0.15 ns to spare. Slew and capacitance keep 20% for the
+# routed wires.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

@@ -5,6 +5,7 @@ source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+repair_clock_nets
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
