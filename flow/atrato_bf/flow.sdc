@@ -11,7 +11,3 @@ unset_case_analysis [get_ports scan_mode]
 # would leave millimetre wires to them unbuffered. This limit makes it put
 # repeaters on them.
 set_max_transition 1.0 [current_design]
-
-# Sign-off allows 150 ps at a clock pin at the typical corner. The tree
-# and its repair work to the same limit at the slow corner, for margin.
-set_max_transition -clock_path 0.15 [all_clocks]

@@ -1,7 +1,6 @@
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree exists and only then is timing repaired.
-set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
+source $::env(COMMON_DIR)/tree.sdc
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -6,7 +6,3 @@ source $::env(FUNC_SDC)
 # than sign-off asks. Sign-off holds both at 0 in the functional mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-
-# Sign-off allows 150 ps at a clock pin at the typical corner. The tree
-# and its repair work to the same limit at the slow corner, for margin.
-set_max_transition -clock_path 0.15 [all_clocks]

@@ -1,0 +1,66 @@
+REPORTS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(abspath $(REPORTS_DIR)/../../build)
+REPORT_OUT ?= $(BUILD_DIR)/reports
+REPORT_THREADS ?= 3
+
+# routed views of both levels; % stands for the corner
+TOP_DB ?= $(BUILD_DIR)/atrato_bf/final.odb
+TOP_NETLIST ?= $(BUILD_DIR)/atrato_bf/final.v
+TOP_SPEF ?= $(BUILD_DIR)/atrato_bf/final_%.spef
+PARTITION_DB ?= $(BUILD_DIR)/lane_partition/final.odb
+PARTITION_NETLIST ?= $(BUILD_DIR)/lane_partition/final.v
+PARTITION_SPEF ?= $(BUILD_DIR)/lane_partition/final_%.spef
+
+REPORT_INPUTS = REPORT_THREADS=$(REPORT_THREADS) TOP_DB=$(TOP_DB) \
+  TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF) PARTITION_SPEF=$(PARTITION_SPEF)
+
+# One sta session for each mode and corner. Every session runs, and the
+# target fails afterwards if any of them failed or could not run.
+REPORT_SESSION = REPORT_THREADS=$(REPORT_THREADS) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+  TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+  TOP_SPEF=$(subst %,$$corner,$(TOP_SPEF)) PARTITION_SPEF=$(subst %,$$corner,$(PARTITION_SPEF))
+REPORT_RESULT = tail -n 1 $$log; tail -n 1 $$log | grep -q 'PASS$$' || status=1
+
+.PHONY: flat-timing clock-trees gray-table utilization reports-selftest
+
+flat-timing:
+	@mkdir -p $(REPORT_OUT); status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(REPORT_OUT)/flat_timing_$${mode}_$$corner.log; \
+	  $(REPORT_SESSION) REPORT_FILE=$(REPORT_OUT)/flat_timing_$${mode}_$$corner.txt \
+	    sta -no_init -exit $(REPORTS_DIR)/flat_timing.tcl > $$log 2>&1; \
+	  printf "%s %s: " $$mode $$corner; $(REPORT_RESULT); \
+	done; done; exit $$status
+
+clock-trees:
+	@mkdir -p $(REPORT_OUT); status=0; mode=func; \
+	for corner in slow fast; do \
+	  log=$(REPORT_OUT)/clock_trees_$$corner.log; \
+	  $(REPORT_SESSION) REPORT_FILE=$(REPORT_OUT)/clock_trees_$$corner.txt \
+	    sta -no_init -exit $(REPORTS_DIR)/clock_trees.tcl > $$log 2>&1; \
+	  printf "%s: " $$corner; $(REPORT_RESULT); \
+	done; exit $$status
+
+# The partition's own numbers apply to every copy; the flat sessions add
+# each copy's clock arrival from the block's ports.
+gray-table:
+	@mkdir -p $(REPORT_OUT); status=0; mode=func; \
+	for scope in partition flat; do for corner in slow fast; do \
+	  log=$(REPORT_OUT)/gray_table_$${scope}_$$corner.log; \
+	  $(REPORT_SESSION) GRAY_SCOPE=$$scope REPORT_FILE=$(REPORT_OUT)/gray_table_$${scope}_$$corner.txt \
+	    sta -no_init -exit $(REPORTS_DIR)/gray_table.tcl > $$log 2>&1; \
+	  printf "%s %s: " $$scope $$corner; $(REPORT_RESULT); \
+	done; done; exit $$status
+
+utilization:
+	@mkdir -p $(REPORT_OUT); status=0; \
+	for db in $(PARTITION_DB) $(TOP_DB); do \
+	  log=$(REPORT_OUT)/utilization_$$(basename $$(dirname $$db)).log; \
+	  UTILIZATION_DB=$$db REPORT_FILE=$${log%.log}.txt \
+	    openroad -no_init -exit $(REPORTS_DIR)/utilization.tcl > $$log 2>&1; \
+	  printf "%s: " $$db; $(REPORT_RESULT); \
+	done; exit $$status
+
+reports-selftest:
+	$(REPORT_INPUTS) $(REPORTS_DIR)/selftest.sh $(REPORT_OUT)/selftest
