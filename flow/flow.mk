@@ -76,7 +76,7 @@ cts-$(1): place-$(1)
 
 grt-$(1): cts-$(1)
 	$(STAGE) $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/cts.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $$($(1)_SDC_INPUTS) \
-	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/fastroute.tcl $$($(1)_VIEWS) -- \
+	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/fastroute.tcl $$($(1)_GRT_TCL) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/cts.odb $$($(1)_RESULTS)/4_cts.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/4_cts.sdc; \
@@ -153,4 +153,5 @@ atrato_bf_DEPENDS = views-lane_partition
 atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
+atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
 $(eval $(call level_rules,atrato_bf))

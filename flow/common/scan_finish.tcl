@@ -115,9 +115,16 @@ proc ::build_tree {sinks net prefix {cell sg13g2_buf_8}} {
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
+  # as many branches as keep every level at a fanout of 8 or less
+  set depth [expr {int(ceil(log([llength $sinks]) / log(8)))}]
+  set needed [expr {int(ceil([llength $sinks] / pow(8, $depth - 1)))}]
+  set parts 2
+  while {$parts < $needed && $parts < 8} {
+    set parts [expr {$parts * 2}]
+  }
   set count 0
   set index 0
-  foreach group [::split_sinks $sinks 8 0] {
+  foreach group [::split_sinks $sinks $parts 0] {
     if {![llength $group]} {
       continue
     }

@@ -1,5 +1,5 @@
-# atrato_bf flat in sta, one mode and one corner, with both levels' netlists,
-# SPEF and SDC. The caller sets report_name first.
+# atrato_bf flat in sta, for one mode and corner. The caller sets
+# report_name first.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3}

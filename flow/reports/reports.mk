@@ -3,7 +3,7 @@ BUILD_DIR ?= $(abspath $(REPORTS_DIR)/../../build)
 REPORT_OUT ?= $(BUILD_DIR)/reports
 REPORT_THREADS ?= 3
 
-# routed views of both levels; % stands for the corner
+# routed views of both levels, with % for the corner
 TOP_DB ?= $(BUILD_DIR)/atrato_bf/final.odb
 TOP_NETLIST ?= $(BUILD_DIR)/atrato_bf/final.v
 TOP_SPEF ?= $(BUILD_DIR)/atrato_bf/final_%.spef
@@ -42,8 +42,8 @@ clock-trees:
 	  printf "%s: " $$corner; $(REPORT_RESULT); \
 	done; exit $$status
 
-# The partition's own numbers apply to every copy; the flat sessions add
-# each copy's clock arrival from the block's ports.
+# The partition's own numbers apply to every copy, and the flat sessions
+# add each copy's clock arrival from the block's ports.
 gray-table:
 	@mkdir -p $(REPORT_OUT); status=0; mode=func; \
 	for scope in partition flat; do for corner in slow fast; do \

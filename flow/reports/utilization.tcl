@@ -1,6 +1,4 @@
 # usage: UTILIZATION_DB=build/LEVEL/final.odb openroad -no_init -exit utilization.tcl
-# Counts cells as flow/check_floorplan.tcl does. That script also holds the
-# pins, macros, keep-outs and chains.
 
 proc cannot_run {message} {
   puts "utilization: $message"
@@ -41,6 +39,7 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 
+# cells counted as flow/check_floorplan.tcl counts them
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
