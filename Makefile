@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 VENV := build/venv
 
-.PHONY: all ci cases cases-check model-test signoff-ci early clean
+.PHONY: all ci cases cases-check model-test signoff-ci early signoff signoff-levels own-checks views clean
 
 all: ci
 
@@ -12,6 +12,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include flow/reports/reports.mk
 
 $(VENV)/ok:
 	$(PYTHON) -m venv $(VENV)
@@ -44,6 +45,43 @@ early: place-lane_partition synth-atrato_bf
 # CI stops the partition at placement, so the top reads estimated views
 ci: cases-check model-test xcheck signoff-ci
 	$(MAKE) PARTITION_STAGE=placed place-lane_partition check-floorplan-lane_partition early
+
+# Both levels from the checkout to GDS, each level's whole sign-off, then
+# the project's own checks on the final netlists and sign-off's parasitics.
+# A failed check does not stop the others; the target fails at the end.
+signoff:
+	$(MAKE) final-lane_partition views-lane_partition final-atrato_bf
+	status=0; $(MAKE) signoff-levels || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+signoff-levels:
+	status=0; \
+	signoff run signoff/lane_partition.toml || status=1; \
+	signoff run signoff/atrato_bf.toml || status=1; \
+	exit $$status
+
+own-checks:
+	for level in lane_partition atrato_bf; do \
+	  cp build/signoff/$$level/parasitics/slow_1p08V_125C.spef build/$$level/final_slow.spef; \
+	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef build/$$level/final_fast.spef; \
+	done
+	status=0; \
+	for check in scan-sim-lane_partition scan-sim-atrato_bf flat-timing clock-trees gray-table utilization xcheck; do \
+	  $(MAKE) $$check || status=1; \
+	done; exit $$status
+
+# hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
+# SPEF per corner and SDC per mode
+HANDOFF = build/views
+views: views-lane_partition views-atrato_bf
+	for level in lane_partition atrato_bf; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef; \
+	  done; \
+	done
 
 clean:
 	rm -rf build/*

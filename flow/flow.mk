@@ -137,15 +137,29 @@ PARTITION_VIEWS = $(BUILD_DIR)/lane_partition/views
 export PARTITION_VIEWS
 PARTITION_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/lane_partition,.lef _slow.lib _fast.lib _typ.lib)
 
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
+# the SRAM has no -40 C view; its -55 C view stands in at the fast corner
+lane_partition_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(SRAM_LIBS)_slow_1p08V_125C.lib
+lane_partition_VIEW_LIBS_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(SRAM_LIBS)_typ_1p20V_25C.lib
+lane_partition_VIEW_LIBS_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_LIBS)_fast_1p32V_m55C.lib
+
+# views DB DIR STAGE LEVEL: one session a corner
+define write_views
+bash -c 'set -e; mkdir -p $(2); for corner in slow fast typ; do \
+	  case $$corner in slow) libs="$($(4)_VIEW_LIBS_slow)";; fast) libs="$($(4)_VIEW_LIBS_fast)";; \
+	    *) libs="$($(4)_VIEW_LIBS_typ)";; esac; \
+	  VIEW_NAME=$(4) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_STAGE=$(3) \
+	  VIEW_SDC=$(PROJECT_DIR)/constraints/$(4).func.sdc \
+	  openroad -no_init -threads $$NUM_CORES -exit $(FLOW_DIR)/common/views.tcl \
+	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; done'
+endef
+
 .PHONY: views-lane_partition
 views-lane_partition: $(if $(filter placed,$(PARTITION_STAGE)),place,final)-lane_partition
 	$(STAGE) $(PARTITION_VIEWS)/lane_partition.lef $(PARTITION_DB) \
-	  $(FLOW_DIR)/lane_partition/views.tcl $(PROJECT_DIR)/constraints/lane_partition.func.sdc -- \
-	  bash -c 'set -e; mkdir -p $(PARTITION_VIEWS); for corner in slow fast typ; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(PARTITION_DB) VIEW_DIR=$(PARTITION_VIEWS) VIEW_STAGE=$(PARTITION_STAGE) \
-	    VIEW_SDC=$(PROJECT_DIR)/constraints/lane_partition.func.sdc \
-	    openroad -no_init -threads $$NUM_CORES -exit $(FLOW_DIR)/lane_partition/views.tcl \
-	      > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; done'
+	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/lane_partition.func.sdc -- \
+	  $(call write_views,$(PARTITION_DB),$(PARTITION_VIEWS),$(PARTITION_STAGE),lane_partition)
 
 atrato_bf_JSON ?= $(PROJECT_DIR)/design.json
 atrato_bf_ROWS = atrato_bf/rows.tcl
@@ -155,3 +169,13 @@ atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
 $(eval $(call level_rules,atrato_bf))
+
+atrato_bf_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_slow.lib
+atrato_bf_VIEW_LIBS_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lane_partition_typ.lib
+atrato_bf_VIEW_LIBS_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/lane_partition_fast.lib
+
+.PHONY: views-atrato_bf
+views-atrato_bf: final-atrato_bf
+	$(STAGE) $(BUILD_DIR)/atrato_bf/views/atrato_bf.lef $(BUILD_DIR)/atrato_bf/final.odb $(PARTITION_VIEW_FILES) \
+	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/atrato_bf.func.sdc -- \
+	  $(call write_views,$(BUILD_DIR)/atrato_bf/final.odb,$(BUILD_DIR)/atrato_bf/views,final,atrato_bf)

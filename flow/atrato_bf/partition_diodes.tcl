@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
         }
       }
     }
+    # the lane nets are held untouched against repair, not against a diode
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach place $places {
       set cell [odb::dbInst_create $block $diode partition_diode_$count]
       [$cell findITerm A] connect $net
@@ -34,6 +37,7 @@ foreach inst [$block getInsts] {
       $cell setPlacementStatus PLACED
       incr count
     }
+    $net setDoNotTouch $held
   }
 }
 puts "partition diodes: $count"

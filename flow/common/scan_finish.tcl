@@ -64,6 +64,94 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan ports buffered: $buffered"
 
+# A net that runs straight from a port to a partition pin is left alone by
+# the resizer, which strung millimetres of unbuffered wire to the far
+# partitions. A buffer at each end makes it a net between two cells, which
+# repair then treats like any other.
+proc ::end_buffer {net iterm_or_bterm x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  $iterm_or_bterm disconnect
+  $iterm_or_bterm connect $inner
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm X]
+  # a port that is an input drives the net, a partition pin that is one loads it
+  set port [string match *dbBTerm* $iterm_or_bterm]
+  set input_pin [expr {[$iterm_or_bterm getIoType] eq "INPUT"}]
+  if {$port == $input_pin} {
+    $input connect $inner
+    $output connect $net
+  } else {
+    $input connect $net
+    $output connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Placement had already strung such a net through buffers along a detour,
+# so the buffers go first and the pin joins the port's net again.
+proc ::feedthrough_pin {net} {
+  set buffers {}
+  set from ""
+  while {1} {
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $from} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $others] != 1 || [llength [$net getBTerms]] > 1 \
+          || ([llength [$net getBTerms]] == 1 && [llength $buffers] > 0)} {
+      return {}
+    }
+    set iterm [lindex $others 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $iterm $buffers]
+    }
+    if {![::is_buffer $inst] || [$inst isDoNotTouch]} {
+      return {}
+    }
+    lappend buffers $inst
+    set pins [list [$inst findITerm A] [$inst findITerm X]]
+    set from [lindex $pins [expr {[lsearch $pins $iterm] == 0}]]
+    set net [$from getNet]
+  }
+}
+
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set found [::feedthrough_pin $net]
+  if {![llength $found]} {
+    continue
+  }
+  lassign $found iterm buffers
+  foreach inst $buffers {
+    foreach pin [list [$inst findITerm A] [$inst findITerm X]] {
+      set inner [$pin getNet]
+      $pin disconnect
+      if {$inner ne $net && ![llength [$inner getITerms]] && ![llength [$inner getBTerms]]} {
+        odb::dbNet_destroy $inner
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  $iterm disconnect
+  $iterm connect $net
+  set box [$bterm getBBox]
+  ::end_buffer $net $bterm [$box xMin] [$box yMin] [$bterm getName]_port_buffer
+  set box [$iterm getBBox]
+  ::end_buffer $net $iterm [$box xMin] [$box yMin] [$bterm getName]_pin_buffer
+  incr feedthroughs
+}
+puts "port to partition nets buffered at both ends: $feedthroughs"
+
 # scan enable tree
 proc ::enable_sinks {net sinks_name doomed_name} {
   upvar $sinks_name sinks
