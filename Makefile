@@ -31,7 +31,7 @@ cases-check: $(VENV)/ok
 model-test: $(VENV)/ok
 	$(VENV)/bin/python -m pytest -q model
 
-SIGNOFF_CI = lock,design,bench,mutants
+SIGNOFF_CI = lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run signoff/lane_partition.toml --only $(SIGNOFF_CI) --out build/signoff/ci_lane_partition

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
-cases S1 to S5. The last column names the bench run (``+test=NAME`` of the
+cases S1 to S5, and the first pass through layout and sign-off found the
+cases I1 to I6. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -155,3 +156,47 @@ not yet passing is listed as open in the README status table.
      - The filter runs after the later frame's check byte; taps overwritten by
        then read as zero through their tags, in the RTL and in the model.
      - ``lost_last_frame``
+   * - I1
+     - Placement repair strung the scan enable's 7,513 partition loads through
+       chains of single buffers, about 30 ns deep against a 40 ns shift period
+       with a 20 ns input budget.
+     - serious
+     - Before the clock tree the chains are removed and a tree of fanout 8 is
+       built by bisection (2.9 ns in the partition).
+     - shift-mode setup in the sign-off run of each level
+   * - I2
+     - Scan ports stitched after port buffering met flops directly, and nets
+       from top ports straight to partition pins were left unbuffered or
+       strung along a detour (``scan_out[1]`` 8.8 ns late).
+     - moderate
+     - Before the clock tree each such port gets a buffer, and each
+       port-to-partition net a buffer at both ends.
+     - sign-off ``port_buffers``; top-level setup
+   * - I3
+     - In shift mode the raw resets were timed against one lane clock into the
+       other domain's peer synchronizer (hold -1.6 ns).
+     - minor
+     - The shift mode holds every raw reset inactive; the functional mode
+       keeps their crossing bound.
+     - shift-mode hold in the sign-off run of each level
+   * - I4
+     - From a random power-up state the bench read ``reg_ack`` high at the
+       first clock edge inside reset, because a reset already low gives the
+       asynchronous clear no edge in simulation.
+     - minor (bench)
+     - The check starts at the second clock edge inside reset.
+     - gate-level runs of the sign-off
+   * - I5
+     - The two-cycle gain product missed timing by 3 ns after placement,
+       because the multiplies were mapped as ripple rows.
+     - serious
+     - Radix-4 Booth rows reduced by carry-save into a register, then a
+       single add, each in one cycle; the exception went.
+     - top-level setup; ``gain_ramp``
+   * - I6
+     - The top's clock tree reached the four partition clock pins 1.7 ns apart
+       and put the top's registers 1.3 ns before the far partition's, so hold
+       buffers on the arm buses then broke their setup.
+     - serious
+     - Open: a balanced trunk to the four partition pins.
+     - clock tree report; top-level setup and hold

@@ -59,6 +59,11 @@ its pointer (up to about 630 ns after the core reset began). The 100 ns minimum
 covers three ``clk_reg`` periods plus the ``clk_core`` synchronizers of the
 register request.
 
+Lane N's logic leaves reset two rising edges of ``clk_rxN`` after
+``rst_rxN_n`` rises, through its reset synchronizer. Lock then needs three
+K28.5 code groups registered after that, so a start of frame that follows the
+release too closely is lost.
+
 What each reset does alone:
 
 * ``rst_core_n`` alone. The beam stream stops at once (``beam_valid`` falls)
@@ -678,4 +683,5 @@ ports are registered inside the partition at both ends.
 Elastic buffer flags. ``OVERFLOW`` is set when a lane byte arrives while the
 16-entry buffer is full, and the byte is dropped. ``UNDERFLOW`` is set when the
 buffer stays empty for more than 64 core cycles inside a frame, which ends the
-frame as lost.
+frame as lost. A frame that lost bytes to an overflow therefore also ends by
+underflow, because the lane forwards no idle code groups after a frame's 68.

@@ -337,6 +337,21 @@ across the whole L, joined to the partitions' TopMetal1 by a macro grid. The
 static IR-drop limit of 3% per rail is shared as 1.0% inside a partition and
 2.0% in the top.
 
+Clock trees
+-----------
+
+The targets are an insertion of at most 5.1 ns for ``clk_core`` and 4.6 ns for
+each lane clock, measured from the port to every register and SRAM clock pin,
+and a skew of at most 0.6 ns within a partition or the top, 0.8 ns across the
+block for ``clk_core``, and 0.5 ns for a lane clock. Leaf clusters hold at most
+8 sinks, the Liberty fanout limit, and clock pins are held to 150 ps of slew.
+Each partition's tree is built first. Its timing views carry the insertion from
+the partition's clock pin to its registers, and the top's tree builder counts
+that insertion at the four partition pins, so that the top's own registers are
+delayed to match the registers inside the partitions. Every step after the tree
+reads the constraints again, so that the port budgets count from the tree's
+mean arrival.
+
 Test
 ----
 
@@ -344,5 +359,16 @@ Every flop is a mux-D scan flop, and no chain ends on a synchronizer's first
 stage. A partition has one lane chain and three core chains; the top has one
 ``clk_reg`` chain and three core chains. In ``shift`` every clock runs at
 25 MHz from its own port, ``scan_mode`` holds the reset synchronizers
-transparent, and ``scan_en`` is timed. The PHY cluster drives each ``clk_rxN``
+transparent, the raw resets are held inactive, and ``scan_en`` is timed.
+Chains are stitched by placement in serpentine bands, and a synchronizer's
+first stage travels with its second stage. Before the clock tree every scan
+port that meets a flop gets a buffer, and ``scan_enable`` is distributed by a
+tree of fanout 8 built by bisection of its loads. The PHY cluster drives each ``clk_rxN``
 from the tester's scan clock in test (see :doc:`integration`).
+
+RTL freeze
+----------
+
+The RTL is frozen for the first pass through layout and sign-off at commit
+``2b51195``, the last change to ``rtl/``. A later change needs its reason from
+a report, a review case or a failing test, and is recorded with it.
