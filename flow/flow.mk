@@ -32,7 +32,7 @@ $(1)_FLOORPLAN_TCL = $$(addprefix $(FLOW_DIR)/,common/area.tcl common/tracks.tcl
 $(1)_PLACE_TCL = $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/$(1)/place.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) snapshot-$(1) timing-$(1) \
-  cts-$(1) grt-$(1) route-$(1) final-$(1)
+  cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 
 synth-$(1): $$($(1)_DEPENDS)
 	$(STAGE) $$($(1)_BUILD)/synth.v $$($(1)_RTL) $$($(1)_CONFIG) $$($(1)_VIEWS) -- \
@@ -92,11 +92,21 @@ route-$(1): grt-$(1)
 	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" do-5_2_route do-5_3_fillcell do-5_route; \
 	    cp $$($(1)_RESULTS)/5_route.odb $$($(1)_BUILD)/routed.odb'
 
-final-$(1): route-$(1)
-	$(STAGE) $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/routed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $(FLOW_DIR)/common/final.mk $$($(1)_SDC_INPUTS) \
-	  $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+eco-$(1): route-$(1)
+	$(STAGE) $$($(1)_BUILD)/eco.odb $$($(1)_BUILD)/routed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $$($(1)_SDC_INPUTS) \
+	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/eco.tcl $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/routed.odb $$($(1)_RESULTS)/5_route.odb; \
+	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
+	    rm -f $$($(1)_RESULTS)/5_route_eco.odb; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
+	    cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_BUILD)/eco.odb'
+
+final-$(1): eco-$(1)
+	$(STAGE) $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/eco.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $(FLOW_DIR)/common/final.mk $$($(1)_SDC_INPUTS) \
+	  $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+	  bash -c 'set -e; \
+	    cp $$($(1)_BUILD)/eco.odb $$($(1)_RESULTS)/5_route.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
 	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route final" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
 	    for ext in gds v def spef; do cp $$($(1)_RESULTS)/6_final.$$$$ext $$($(1)_BUILD)/final.$$$$ext; done; \

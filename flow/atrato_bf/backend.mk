@@ -3,3 +3,9 @@ include $(foreach step,$(BACKEND_STEPS),$(COMMON_DIR)/$(step).mk)
 
 # routing: diodes where nets cross a partition's edge
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/partition_diodes.tcl
+
+# clock tree: each partition pin is a leaf of the tree of its own. Clustered
+# four to a group, the pins were reached 1.7 ns apart.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 45 \
+  -macro_clustering_size 1 -macro_clustering_max_diameter 50

@@ -2,7 +2,7 @@
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
 # stay at 8 sinks and the root is buffered every 100 um.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 45
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_DIR)/scan_finish.tcl

@@ -6,13 +6,20 @@
 # of single buffers, whose 30 ns are a third of the shift period too long.
 # The chains are taken out and a tree of fanout 8 is built by bisection.
 
+# New names carry no brackets, which the parasitics of a bit-like name with
+# a suffix were not matched by.
+proc ::plain_name {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 proc ::scan_buffer {name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set inner [odb::dbNet_create $block ${name}_buffered]
+  set plain [::plain_name $name]
+  set buffer [odb::dbInst_create $block $master ${plain}_buffer]
+  set inner [odb::dbNet_create $block ${plain}_buffered]
   if {[$bterm getIoType] eq "INPUT"} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -145,9 +152,9 @@ foreach bterm [$block getBTerms] {
   $iterm disconnect
   $iterm connect $net
   set box [$bterm getBBox]
-  ::end_buffer $net $bterm [$box xMin] [$box yMin] [$bterm getName]_port_buffer
+  ::end_buffer $net $bterm [$box xMin] [$box yMin] [::plain_name [$bterm getName]]_port_buffer
   set box [$iterm getBBox]
-  ::end_buffer $net $iterm [$box xMin] [$box yMin] [$bterm getName]_pin_buffer
+  ::end_buffer $net $iterm [$box xMin] [$box yMin] [::plain_name [$bterm getName]]_pin_buffer
   incr feedthroughs
 }
 puts "port to partition nets buffered at both ends: $feedthroughs"

@@ -1,0 +1,73 @@
+# Repair on the routed database, timed with extracted parasitics at both
+# corners. Only the nets of added, resized or moved cells lose their wires
+# and are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics of the routed layout
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# placement before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+repair_timing -setup_margin 0.0 -hold_margin 0.03 -match_cell_footprint -verbose
+detailed_placement
+
+# wires of every net that a repair touched
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+estimate_parasitics -global_routing
+write_db $::env(RESULTS_DIR)/5_route_eco.odb
+
+# slack after the repair, from a fresh extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
