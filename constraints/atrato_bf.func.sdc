@@ -70,7 +70,8 @@ set core_scan_in [get_ports [lmap chain $core_chains {string cat "scan_in\[" $ch
 set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set_input_delay {*}$core_reference -max 3.0 $core_scan_in
 set_input_delay {*}$core_reference -min 0.0 $core_scan_in
-set_output_delay {*}$core_reference -max 3.7 $core_scan_out
+# no functional logic outside reads a core chain's output, so it keeps 1.0 ns
+set_output_delay {*}$core_reference -max 1.0 $core_scan_out
 set_output_delay {*}$core_reference -min 0.0 $core_scan_out
 
 # resets

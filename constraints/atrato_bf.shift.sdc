@@ -36,8 +36,6 @@ foreach lane {0 1 2 3} {
   set_input_delay {*}$reference -min 0.0 $inputs
   set_output_delay {*}$reference -max 20.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$reference -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_input_delay {*}$reference -max 20.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$reference -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # register port and its chain, 20 ns each way
@@ -48,8 +46,6 @@ set_input_delay {*}$reg_reference -max 20.0 $reg_inputs
 set_input_delay {*}$reg_reference -min 0.0 $reg_inputs
 set_output_delay {*}$reg_reference -max 20.0 $reg_outputs
 set_output_delay {*}$reg_reference -min 0.0 $reg_outputs
-set_input_delay {*}$reg_reference -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_reference -min 0.0 -add_delay [get_ports scan_en]
 
 # core ports and core chains, 20 ns each way
 set core_reference [at_mean_arrival clk_core]
@@ -61,8 +57,11 @@ set_input_delay {*}$core_reference -max 20.0 $core_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_inputs
 set_output_delay {*}$core_reference -max 20.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
-set_input_delay {*}$core_reference -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_reference -min 0.0 -add_delay [get_ports scan_en]
+# The scan enable is budgeted against the core tree, the latest of the
+# block's trees, so that it reaches the lane and register-port registers
+# after their own edge as well.
+set_input_delay {*}$core_reference -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
 
 # register port crossings
 # The functional paths between clk_reg and clk_core end in the register

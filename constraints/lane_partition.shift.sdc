@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 
 # lane side ports, 20 ns each way
 set rx_reference [at_mean_arrival clk_rx]
-set rx_inputs [get_ports {rx_code* scan_in[0] scan_en}]
+set rx_inputs [get_ports {rx_code* scan_in[0]}]
 set_input_delay {*}$rx_reference -max 20.0 $rx_inputs
 set_input_delay {*}$rx_reference -min 0.0 $rx_inputs
 set_output_delay {*}$rx_reference -max 20.0 [get_ports {scan_out[0]}]
@@ -39,8 +39,10 @@ set core_inputs [get_ports {cfg_* seq_* scan_in[1] scan_in[2] scan_in[3]}]
 set core_outputs [get_ports {part_* stat_* scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_reference -max 20.0 $core_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_inputs
-set_input_delay {*}$core_reference -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_reference -min 0.0 -add_delay [get_ports scan_en]
+# The scan enable is budgeted against the core tree, the later of the two,
+# so that it reaches the lane registers after their own edge as well.
+set_input_delay {*}$core_reference -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
 set_output_delay {*}$core_reference -max 20.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
 

@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, and the first pass through layout and sign-off found the
-cases I1 to I6. The last column names the bench run (``+test=NAME`` of the
+cases I1 to I7. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -22,9 +22,9 @@ not yet passing is listed as open in the README status table.
      - Arm-end core-side buses ran lengthwise in 40 um channels: about 150
        wires at two channels against about 100 usable Metal2/Metal4 tracks.
      - serious
-     - Core-side pins on the partition's south edge at its west end, lane pins
+     - Core-side pins around the partition's south-west corner, lane pins
        on the north edge at its east end, all partitions R0. Arm-end buses run
-       in 100 um edge channels.
+       in 100 um edge channels (see I7).
      - floorplan check script; top-level global route overflow
    * - R2
      - A long ``beam_ready`` stall let a lane overwrite a VE slot that the
@@ -200,3 +200,13 @@ not yet passing is listed as open in the README status table.
      - serious
      - Open: a balanced trunk to the four partition pins.
      - clock tree report; top-level setup and hold
+   * - I7
+     - With every core-side pin on the south edge, ``u_lane0``'s 223 buses
+       had to run east along the 40 um channel above ``u_lane1``, about 190
+       horizontal tracks: global routing overflowed by 5,613 edges.
+     - serious
+     - The partition's 111 outputs move to its west edge at the south end,
+       where ``u_lane0`` and ``u_lane1`` face the 100 um west channel and
+       ``u_lane2`` and ``u_lane3`` face short vertical channels; the top's
+       global router keeps less of each layer back.
+     - top-level global route overflow

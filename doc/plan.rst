@@ -300,8 +300,10 @@ flush west, with their pins facing south. The two VE SRAMs lie along the
 south edge, flush east (mirrored, pins facing north). The lane logic and the
 elastic buffer are fenced into a 300 x 250 um region at the north-east
 corner, below the lane pins, so that both Gray pointer buses stay short.
-Every core-side pin is on the south edge at its west end, beside the
-partition's holding registers. The core is sized from the synthesized cell
+The core-side pins wrap the south-west corner, beside the partition's
+holding registers: the 111 outputs (``part_``, ``stat_`` and the core scan
+outputs) on the west edge at its south end, the 112 inputs on the south edge
+at its west end. The core is sized from the synthesized cell
 area without ABC's buffers (721,436 um2 at one channel), the growth of the
 scan flops over plain flops (109,027 um2) and 20% for repair and the clock
 tree, with the four SRAMs (4 x 93,181 um2) at 53% utilization:
@@ -318,7 +320,9 @@ buses and their repeaters, and the other edges a 20 um margin. A vertical
 40 um channel holds 166 tracks on each of Metal2 and Metal4, about 100 of them
 usable, against the 223 core-side pins of a partition at one channel (part_
 and stat_ outputs, seq_ and cfg_ inputs, core scan chains), so those buses run
-only in the 100 um edge channels, which hold about 415 tracks a layer. The corner region under
+in the 100 um edge channels, which hold about 415 tracks a layer. A 40 um
+channel carries them only across the last 60 um to the west-edge outputs of
+``u_lane2`` and ``u_lane3`` and along the south-edge inputs of ``u_lane0``. The corner region under
 ``u_lane1`` is as wide as the arm and as tall as the top's logic needs at 50%
 utilization with the same 20% growth: 2,490 x 261 um. The top's own logic is
 fenced into it. The bounding box is then 7,670.72 x 2,530.06 um and the notch

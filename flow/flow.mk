@@ -177,7 +177,7 @@ atrato_bf_DEPENDS = views-lane_partition
 atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
-atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
+atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
 $(eval $(call level_rules,atrato_bf))
 
 atrato_bf_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_slow.lib

@@ -58,7 +58,10 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 
+# No functional logic outside the block reads a core chain's scan output,
+# so it keeps 1.0 ns outside; the flop that drives it is timed through its
+# functional loads.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.7]
+output_ns = [0.0, 1.0]

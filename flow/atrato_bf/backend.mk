@@ -2,7 +2,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 include $(foreach step,$(BACKEND_STEPS),$(COMMON_DIR)/$(step).mk)
 
 # routing: diodes where nets cross a partition's edge
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/partition_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
 
 # clock tree: each partition pin is a leaf of the tree of its own. Clustered
 # four to a group, the pins were reached 1.7 ns apart.

@@ -39,6 +39,24 @@ proc place_pin_row {names edge x_start} {
   return $x
 }
 
+# Pins of a west or east edge alternate between Metal3 and Metal5 on the
+# 0.42 um horizontal tracks.
+proc place_pin_column {names edge y_start} {
+  set die [[ord::get_db_block] getDieArea]
+  set x [ord::dbu_to_microns [expr {$edge eq "east" ? [$die xMax] : [$die xMin]}]]
+  set pitch 0.42
+  set y [expr {round($y_start / $pitch) * $pitch}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "Metal5" : "Metal3"}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {1.0 0.2} \
+      -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+    incr index
+  }
+  return $y
+}
+
 proc check_pins_placed {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![llength [$bterm getBPins]]} {

@@ -40,13 +40,15 @@ if {[llength $raw] == 2 && [llength $ve] == 2} {
     check_keepout $inst 5.0 15.0 north
   }
 
-  # lane pins north-east, core pins south-west
+  # lane pins north-east, core pins around the south-west corner
   set die [$block getDieArea]
   set lane_count [check_pins lane {rx_code* clk_rx rst_rx_n scan_in[0] scan_out[0]} \
     [list horizontal [$die yMax]] [[[lindex $raw 1] getBBox] xMax] [$core xMax]]
-  set core_count [check_pins core {clk_core rst_core_n cfg_* seq_* part_* stat_* scan_en scan_mode
-    scan_in[1] scan_in[2] scan_in[3] scan_out[1] scan_out[2] scan_out[3]} \
+  set core_count [check_pins core_inputs {clk_core rst_core_n cfg_* seq_* scan_en scan_mode
+    scan_in[1] scan_in[2] scan_in[3]} \
     [list horizontal [$die yMin]] [$core xMin] [[[lindex $ve 0] getBBox] xMin]]
+  incr core_count [check_pins core_outputs {part_* stat_* scan_out[1] scan_out[2] scan_out[3]} \
+    [list vertical [$die xMin]] [$core yMin] [expr {[$core yMin] + [ord::microns_to_dbu 200.0]}]]
   set ports [signal_port_count]
   result pins [expr {$lane_count + $core_count == $ports}] \
     "$lane_count lane and $core_count core of $ports signal ports"
