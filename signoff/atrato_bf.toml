@@ -15,6 +15,11 @@ sdc = ["constraints/atrato_bf.func.sdc"]
 name = "shift"
 sdc = ["constraints/atrato_bf.shift.sdc"]
 
+# The extra rules of the kit's deck run on one core and took over 50
+# minutes on the partition; they are left out here as at a release.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
