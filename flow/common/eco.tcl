@@ -1,31 +1,44 @@
 # Repair on the routed database, timed with extracted parasitics at both
-# corners. Only the nets of added, resized or moved cells lose their wires
+# corners. Sign-off scales the nominal extraction by 1.12 and 0.88 at the
+# slow and fast corners, so setup and hold keep 0.15 and 0.08 ns here. Only the nets of added, resized or moved cells lose their wires
 # and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics of the routed layout
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+# Parasitics of the routed layout come from a session of their own, because
+# extraction alters the wires that the router then reads.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 
-# placement before the repair
+# placement and connections before the repair
+proc ::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [::net_pins $net]
+  }
 }
 
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-repair_timing -setup_margin 0.0 -hold_margin 0.03 -match_cell_footprint -verbose
+repair_timing -setup_margin 0.15 -hold_margin 0.08 -match_cell_footprint -verbose
 detailed_placement
 
 # wires of every net that a repair touched
@@ -41,6 +54,15 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [::net_pins $net]} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
@@ -62,7 +84,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 estimate_parasitics -global_routing
 write_db $::env(RESULTS_DIR)/5_route_eco.odb
 
-# slack after the repair, from a fresh extraction
+# slack after the repair, from a fresh extraction of the written database
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_after.spef
 foreach corner $::env(CORNERS) {
