@@ -63,3 +63,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
+# Repair buffers on the long arm wires can land over the notch, far from any
+# row, so legalization may move a cell up to about 1.9 mm.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {4000 500}

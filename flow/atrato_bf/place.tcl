@@ -23,3 +23,14 @@ foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
 puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um and east of [ord::dbu_to_microns [$upper xMax]] um"
+
+# The notch and the thin margins hold no rows. Soft blockages let repair
+# buffers drift there in global placement, out of the legalizer's reach, so
+# those areas are blocked outright.
+set die [$block getDieArea]
+set lane0 [[$block findInst u_lane0] getBBox]
+set lane2 [[$block findInst u_lane2] getBBox]
+set lane3 [[$block findInst u_lane3] getBBox]
+odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$die xMax] [$die yMax]
+odb::dbBlockage_create $block [$upper xMax] [$lane2 yMax] [$die xMax] [$die yMax]
+odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$die yMax]

@@ -1,0 +1,16 @@
+name,figure,value
+lane_partition,bench_beam_cycles,4374
+lane_partition,bench_outputs_missed,0
+lane_partition,cell_area_um2,1.03836e+06
+lane_partition,core_area_um2,2.588e+06
+lane_partition,die_area_um2,2.61684e+06
+lane_partition,excepted_endpoints,112
+lane_partition,exceptions,18
+lane_partition,hold_slack_ns,0.07035
+lane_partition,max_delays_ns,5
+lane_partition,period_ns,7.44
+lane_partition,power_mw,61.6317
+lane_partition,setup_slack_ns,0.052092
+lane_partition,synth_cells,49093
+lane_partition,timed_endpoints,41269
+lane_partition,wire_length_um,2.52131e+06
