@@ -29,7 +29,7 @@ $(1)_SDC_INPUTS = $$($(1)_SDC) $(PROJECT_DIR)/constraints/$(1).func.sdc
 $(1)_FLOORPLAN_TCL = $$(addprefix $(FLOW_DIR)/,common/area.tcl common/tracks.tcl common/fastroute.tcl \
   common/pins.tcl common/scan_replace.tcl $$($(1)_ROWS) $(1)/floorplan.tcl $(1)/pins.tcl $(1)/macros.tcl \
   $(1)/pdn.tcl)
-$(1)_PLACE_TCL = $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/$(1)/place.tcl
+$(1)_PLACE_TCL = $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/$(1)/scan_chains.tcl $(FLOW_DIR)/$(1)/place.tcl $$($(1)_PLACE_EXTRA)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) snapshot-$(1) timing-$(1) \
   cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
@@ -178,6 +178,7 @@ atrato_bf_DEPENDS = views-lane_partition
 atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
+atrato_bf_PLACE_EXTRA = $(FLOW_DIR)/atrato_bf/pre_detail_place.tcl
 atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
 $(eval $(call level_rules,atrato_bf))
 

@@ -66,3 +66,4 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 # Repair buffers on the long arm wires can land over the notch, far from any
 # row, so legalization may move a cell up to about 1.9 mm.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {4000 500}
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/pre_detail_place.tcl
