@@ -198,7 +198,9 @@ not yet passing is listed as open in the README status table.
        and put the top's registers 1.3 ns before the far partition's, so hold
        buffers on the arm buses then broke their setup.
      - serious
-     - Open: a balanced trunk to the four partition pins.
+     - Each partition pin is now a leaf of the tree of its own (pins from
+       2.29 ns, the top's registers at a mean of 4.99 ns). Open: the top's
+       registers reach 5.43 ns, over the 5.1 ns insertion target.
      - clock tree report; top-level setup and hold
    * - I7
      - With every core-side pin on the south edge, ``u_lane0``'s 223 buses

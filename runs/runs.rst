@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every figure below comes from the flow in ``flow/`` at the slow corner
+Runs 1 to 7 come from the flow in ``flow/`` at the slow corner
 (``slow_1p08V_125C``, the SRAM at ``slow_1p08V_125C``), with ideal clocks, the
 specification's uncertainty and 5% derates, and parasitics estimated from
-placement. No level has been routed, so overflow and DRC counts are not
-available yet. Cell counts exclude the SRAM macros.
+placement. From run 8 on the clock trees are built and timing is propagated;
+runs 8 to 12 are judged by ``signoff run`` on the routed partition (worst
+over both modes and all three corners) where the table says so. Cell counts
+exclude the SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -83,4 +85,60 @@ available yet. Cell counts exclude the SRAM macros.
      - not run
      - as run 4
 
-Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 and 4).
+   * - 8
+     - ``lane_partition``, first route
+     - detailed route, stopped in antenna repair (DPL-0036)
+     - 0.00 (flow, after the tree)
+     - 0.00
+     - +0.05 (flow)
+     - 0
+     - 0 after 667 s
+     - 723 hold buffers
+   * - 9
+     - ``lane_partition``, first GDS
+     - whole sign-off run
+     - -14.7 (shift, ``scan_en``)
+     - not recorded
+     - -1.59 (shift)
+     - 0
+     - not finished (extra rules)
+     - 9 checks failed
+   * - 10, 11
+     - ``lane_partition``, scan finishing, fanout-8 scan enable tree
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 4,680, then 1,170 tree buffers
+   * - 12
+     - ``lane_partition``, outputs on the west edge, ECO after routing
+     - whole sign-off run, OPEN
+     - +0.052
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 61,372 cells, 54.5% utilization, 61.6 mW
+   * - 13
+     - ``atrato_bf``, views of run 9, four partitions clustered on one clock leaf
+     - global route, failed (GRT-0116)
+     - -2.78 (after the tree)
+     - 
+     - -0.96
+     - 5,613
+     - 
+     - 
+   * - 14
+     - ``atrato_bf``, views of run 12, west-edge outputs, one clock leaf per partition
+     - global route, stopped without converging
+     - -1.05 (after the tree)
+     - 
+     - +0.15
+     - 462 gcells after 5 extra iterations, 1,488 after 25
+     - 
+     - about 26,000 cells of its own
+
+Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
+:doc:`routing` (runs 8 to 14).
