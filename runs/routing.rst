@@ -84,7 +84,12 @@ slow corner, so one SRAM input slew still misses by 1.4 ps. The scan shift
 simulation passes on the final netlist (four chains of 203, 2,436, 2,436 and
 2,435 flops), and the utilization script reads 54.2% (cells and macros over
 the core). The partition's views for the top are written from this layout,
-one session a corner.
+one session a corner. The Gray pointer table (``flow/reports/gray_table.tcl``,
+partition scope, on sign-off's parasitics) refused to run: it found 482
+drivers without parasitics, 475 of them the clock tree's dummy loads, whose
+outputs drive no net, and a few partly annotated nets whose escaped names
+differ between the final netlist and the SPEF. The script still counts both
+as missing, so the table is open.
 
 atrato_bf
 ---------
