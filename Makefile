@@ -47,7 +47,8 @@ ci: cases-check model-test xcheck signoff-ci
 	$(MAKE) PARTITION_STAGE=placed place-lane_partition check-floorplan-lane_partition early
 
 # Both levels from the checkout to GDS, each level's whole sign-off, then
-# the project's own checks on the final netlists and sign-off's parasitics.
+# the project's own checks on sign-off's netlists and parasitics. The flow's
+# netlist leaves out the antenna diodes that sign-off extracts.
 # A failed check does not stop the others; the target fails at the end.
 signoff:
 	$(MAKE) final-lane_partition views-lane_partition final-atrato_bf
@@ -61,6 +62,7 @@ signoff-levels:
 
 own-checks:
 	for level in lane_partition atrato_bf; do \
+	  cp build/signoff/$$level/layout/final.v build/$$level/final_signoff.v; \
 	  cp build/signoff/$$level/parasitics/slow_1p08V_125C.spef build/$$level/final_slow.spef; \
 	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef build/$$level/final_fast.spef; \
 	done

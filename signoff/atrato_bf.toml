@@ -29,6 +29,39 @@ lef = "build/lane_partition/views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typ.lib" }
 
+# crossings
+# The partitions take their raw resets straight from the ports. Their reset
+# synchronizers and crossings are checked at the partition's own sign-off.
+[[crossing]]
+scheme = "other"
+from = ["rst_rx*_n", "rst_core_n"]
+to = ["u_lane*.rst_rx_n", "u_lane*.rst_core_n"]
+modes = ["func"]
+reason = "raw lane and core resets into the partitions, each of which synchronizes them in its own reset_sync; both are held inactive while scan shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n", "rst_core_n", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "each raw reset reaches only its own reset synchronizer, and the synchronized core reset enters clk_reg only through the register port's u_core_alive_sync; the raw resets are held inactive while scan shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "four-phase handshake of the register port: the request level into clk_core and the acknowledge level into clk_reg, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "the request fields are held from the request's rise until its acknowledge has come back, and clk_core loads them only in the cycle that the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the read data is registered a cycle before the acknowledge rises and holds until the next request, and clk_reg loads it only on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

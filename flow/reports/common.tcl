@@ -68,16 +68,30 @@ proc unparsed {line} {
   cannot_run "unparsed report line: $line"
 }
 
-# every driver must have parasitics from the SPEF files read
+# Every driver must have parasitics from the SPEF files read. The clock
+# tree's dummy loads drive no net, so they have none to read.
 proc check_annotation {files} {
-  foreach line [report_lines report_parasitic_annotation] {
-    if {![regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+  set kind ""
+  set skipped 0
+  set missing {}
+  foreach line [report_lines report_parasitic_annotation -report_unannotated] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$kind eq "unannotated" && [llength $pin] == 1 && [[lindex $pin 0] net] eq "NULL"} {
+        incr skipped
+      } else {
+        lappend missing "$kind $name"
+      }
+    } elseif {$kind eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+    } else {
       unparsed $line
     }
-    if {$count > 0} {
-      cannot_run "$count $kind drivers after reading [join $files {, }]"
-    }
   }
+  if {[llength $missing]} {
+    cannot_run "[llength $missing] drivers without parasitics after reading [join $files {, }], first [lindex $missing 0]"
+  }
+  puts "annotation: every driver annotated, $skipped without a net skipped"
 }
 
 proc write_report {file text} {

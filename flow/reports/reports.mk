@@ -3,12 +3,12 @@ BUILD_DIR ?= $(abspath $(REPORTS_DIR)/../../build)
 REPORT_OUT ?= $(BUILD_DIR)/reports
 REPORT_THREADS ?= 3
 
-# routed views of both levels, with % for the corner
+# routed views of both levels as sign-off read them, with % for the corner
 TOP_DB ?= $(BUILD_DIR)/atrato_bf/final.odb
-TOP_NETLIST ?= $(BUILD_DIR)/atrato_bf/final.v
+TOP_NETLIST ?= $(BUILD_DIR)/atrato_bf/final_signoff.v
 TOP_SPEF ?= $(BUILD_DIR)/atrato_bf/final_%.spef
 PARTITION_DB ?= $(BUILD_DIR)/lane_partition/final.odb
-PARTITION_NETLIST ?= $(BUILD_DIR)/lane_partition/final.v
+PARTITION_NETLIST ?= $(BUILD_DIR)/lane_partition/final_signoff.v
 PARTITION_SPEF ?= $(BUILD_DIR)/lane_partition/final_%.spef
 
 REPORT_INPUTS = REPORT_THREADS=$(REPORT_THREADS) TOP_DB=$(TOP_DB) \

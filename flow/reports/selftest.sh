@@ -40,7 +40,7 @@ expect 2 "PARTITION_SPEF .* is missing" flat_timing_missing_spef \
   sta -no_init -exit "$reports/flat_timing.tcl"
 
 # flat timing with the top's SPEF read into every partition
-expect 2 "unannotated drivers" flat_timing_wrong_spef \
+expect 2 "drivers without parasitics" flat_timing_wrong_spef \
   env "${flat[@]}" PARTITION_SPEF="${TOP_SPEF//%/slow}" REPORT_FILE="$out/flat_timing.txt" \
   sta -no_init -exit "$reports/flat_timing.tcl"
 
