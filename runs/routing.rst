@@ -91,6 +91,20 @@ outputs drive no net, and a few partly annotated nets whose escaped names
 differ between the final netlist and the SPEF. The script still counts both
 as missing, so the table is open.
 
+Run 16 mended the last miss of run 12, an SRAM data input's slew
+(0.5966 ns against 0.5952 ns at the slow corner). Its driver was a buf_1
+430 um away, which the ECO's footprint-bound repair could not size up. The
+ECO now sizes up the drivers of macro inputs until the slow corner's slew,
+on the extracted parasitics and before the other repairs estimate them
+again, keeps the 20% slew margin (three drivers), and then reroutes their
+nets with the rest (84 nets). The whole sign-off run passed:
+
+::
+
+   SIGNOFF PASS lane_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup +0.052 ns and hold +0.070 ns are unchanged to the picosecond.
+
 atrato_bf
 ---------
 
@@ -135,3 +149,23 @@ The router restarted its extra iterations without converging (1,488
 overflowed gcells after 25), and the run was stopped there. Detailed routing,
 GDS and the top's sign-off run are still to do; spreading the south-edge ports
 along the corner region is the next change.
+
+The congestion reports of run 14 put the overflow in a band from 1,100 to
+1,400 um across the corner region's whole height, and 529 of its 565 gcells
+were horizontal. Counting the nets whose pins lie on both sides of a vertical
+line through the region (``cts.odb``, top nets only) gave about 1,490 at
+1,300 um, against about 1,570 horizontal tracks on Metal3 and Metal5 over
+the region and the south channel below it (357 um) after the layer
+adjustments. The region's height, not its ports, binds, so run 15 sized it
+at 40% utilization (321 um), set the south-edge ports four tracks apart and
+buffered the top's clock trunk every 200 um in place of 100 (the trunk to
+``u_lane0`` had taken ten buffers and 2.90 ns, slow corner, placement
+parasitics).
+
+Run 15 did not finish global placement. The routability passes oscillated
+between overflows of 0.32 and 0.65 and gave up (GPL-0089, "could not reach
+target"); the second timing-driven pass, which saw a worst slack of -8 ns
+from the partition pins under ideal clocks, left the wire length ten times
+larger (2.7e6 to 2.5e7 um), and the density overflow stayed at 0.35 for
+2,000 iterations. The run was stopped, and run 17 places the top without
+the timing-driven passes.

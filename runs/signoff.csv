@@ -6,11 +6,11 @@ lane_partition,core_area_um2,2.588e+06
 lane_partition,die_area_um2,2.61684e+06
 lane_partition,excepted_endpoints,112
 lane_partition,exceptions,18
-lane_partition,hold_slack_ns,0.07035
+lane_partition,hold_slack_ns,0.070382
 lane_partition,max_delays_ns,5
 lane_partition,period_ns,7.44
-lane_partition,power_mw,61.6317
-lane_partition,setup_slack_ns,0.052092
+lane_partition,power_mw,61.6322
+lane_partition,setup_slack_ns,0.052058
 lane_partition,synth_cells,49093
 lane_partition,timed_endpoints,41269
-lane_partition,wire_length_um,2.52131e+06
+lane_partition,wire_length_um,2.52132e+06

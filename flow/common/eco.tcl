@@ -37,7 +37,77 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The footprint-bound repair left a buf_1 driving 430 um to an SRAM data
+# input at 0.597 ns against the SRAM's 0.5952 ns. Drivers of macro inputs
+# are sized up until the slow corner's slew keeps the same margin. This
+# runs on the extracted parasitics, ahead of the repairs, which estimate
+# them again.
+proc ::macro_slew_limits {} {
+  set limits [dict create]
+  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
+    set cell ""
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell
+      if {$cell ne "" && [regexp {max_transition\s*:\s*"?([0-9.]+)} $line -> value]} {
+        if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+          dict set limits $cell $value
+        }
+      }
+    }
+    close $file
+  }
+  return $limits
+}
+
+proc ::next_drive {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  foreach size {2 4 8 16} {
+    if {$size > $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+      return ${family}_$size
+    }
+  }
+  return NULL
+}
+
+set limits [::macro_slew_limits]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && [dict exists $limits $master]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      lappend macro_pins [list $pin [expr {[dict get $limits $master] * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]]
+    }
+  }
+}
+puts "eco: [llength $macro_pins] macro inputs held to their slew limits"
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach entry $macro_pins {
+    lassign $entry pin limit
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set larger [::next_drive [[sta::sta_to_db_inst $cell] getMaster]]
+      if {$larger ne "NULL"} {
+        replace_cell [get_full_name $cell] $larger
+        incr resized
+      }
+    }
+  }
+  puts "eco: $resized drivers of macro inputs sized up"
+  if {!$resized} {
+    break
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+
 repair_timing -setup_margin 0.15 -hold_margin 0.08 -match_cell_footprint -verbose
 detailed_placement
 
