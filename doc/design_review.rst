@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, and the first pass through layout and sign-off found the
-cases I1 to I7. The last column names the bench run (``+test=NAME`` of the
+cases I1 to I9. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -24,7 +24,7 @@ not yet passing is listed as open in the README status table.
      - serious
      - Core-side pins around the partition's south-west corner, lane pins
        on the north edge at its east end, all partitions R0. Arm-end buses run
-       in 100 um edge channels (see I7).
+       in 120 um edge channels (see I7 and I9).
      - floorplan check script; top-level global route overflow
    * - R2
      - A long ``beam_ready`` stall let a lane overwrite a VE slot that the
@@ -211,4 +211,21 @@ not yet passing is listed as open in the README status table.
        where ``u_lane0`` and ``u_lane1`` face the 100 um west channel and
        ``u_lane2`` and ``u_lane3`` face short vertical channels; the top's
        global router keeps less of each layer back.
+     - top-level global route overflow
+   * - I8
+     - With the corner region sized at 50% utilization (2,490 x 261 um), about
+       1,490 nets crossed its middle against about 1,570 horizontal tracks on
+       Metal3 and Metal5, and global routing overflowed in a band across it
+       (1,488 gcells after 25 extra iterations, not converging).
+     - serious
+     - The corner region is sized at 40% utilization (321 um), and the
+       south-edge ports stand four tracks apart.
+     - top-level global route overflow
+   * - I9
+     - Below ``u_lane1`` the 100 um west channel carries ``u_lane0``'s 223
+       buses and ``u_lane1``'s 111 outputs downwards, about 340 nets against
+       about 364 vertical tracks: 31 overflows remained there after 30 extra
+       iterations.
+     - serious
+     - Both edge channels are 120 um wide (about 437 tracks).
      - top-level global route overflow

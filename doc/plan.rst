@@ -315,24 +315,37 @@ At the plan's height-to-width ratio of 0.42 this gives a core of
 350,000 um2 of cells, about 2.6 times too few (see the run record on size).
 
 Top. The partitions are separated by 40 um channels, in which no bus runs
-lengthwise. The west and south edges keep 100 um channels for the arm-end
+lengthwise. The west and south edges keep 120 um channels for the arm-end
 buses and their repeaters, and the other edges a 20 um margin. A vertical
 40 um channel holds 166 tracks on each of Metal2 and Metal4, about 100 of them
 usable, against the 223 core-side pins of a partition at one channel (part_
 and stat_ outputs, seq_ and cfg_ inputs, core scan chains), so those buses run
-in the 100 um edge channels, which hold about 415 tracks a layer. A 40 um
-channel carries them only across the last 60 um to the west-edge outputs of
-``u_lane2`` and ``u_lane3`` and along the south-edge inputs of ``u_lane0``. The corner region under
-``u_lane1`` is as wide as the arm and as tall as the top's logic needs at 50%
-utilization with the same 20% growth: 2,490 x 261 um. The top's own logic is
-fenced into it. The bounding box is then 7,670.72 x 2,530.06 um and the notch
-5,060 x 1,359 um, 35.4% of the box (case R11 of the review: two identical,
-unrotated partitions per arm leave at least a third of the box to the notch).
+in the edge channels. A 40 um channel carries them only across the last 60 um
+to the west-edge outputs of ``u_lane2`` and ``u_lane3`` and along the
+south-edge inputs of ``u_lane0``. The west channel is the narrowest point:
+below ``u_lane1`` it carries all 223 buses of ``u_lane0`` and the 111 outputs
+of ``u_lane1`` downwards, about 340 nets. At 100 um it held about 364
+vertical tracks after the router's layer adjustments and overflowed there
+(case I9 of the review). At 120 um it holds about 437.
+
+The corner region under ``u_lane1`` is as wide as the arm and as tall as the
+top's logic needs at 40% utilization with the same 20% growth: 2,490 x 321 um
+for 318,943 um2. Its height, and not its cell area, is what binds. Every net
+between the region's west and east halves crosses its middle on Metal3 or
+Metal5, and at 50% utilization (261 um, with the south channel below it)
+about 1,490 nets met about 1,570 horizontal tracks there, so global routing
+overflowed (case I8). The top's own logic is kept in it. The bounding box is
+then 7,690.72 x 2,602.98 um and the notch 5,060 x 1,412 um, 35.7% of the box
+(case R11 of the review: two identical, unrotated partitions per arm leave at
+least a third of the box to the notch).
 
 Lanes 0 and 1 enter on the west edge of the notch from north to south, and
 lanes 2 and 3 on its south edge from west to east. The beam stream,
-``ping_start``, the register port, ``clk_core``, ``clk_reg``, their resets and
-the scan ports are on the long south edge along the corner region.
+``ping_start``, the register port, ``clk_reg``, the resets and the scan ports
+are on the long south edge along the middle of the corner region, four tracks
+apart. ``clk_core`` enters on the same edge at the corner region's east end,
+below the point halfway along the arms where the clock tree branches to the
+partitions.
 
 Power. Each partition has Metal1 rails, Metal5 stripes over the logic band and
 across both SRAM strips, where they meet the SRAMs' Metal4 supply pins, and

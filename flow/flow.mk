@@ -67,7 +67,7 @@ $(1)_TREE_SDC = $(FLOW_DIR)/common/tree.sdc
 
 cts-$(1): place-$(1)
 	$(STAGE) $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/placed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $$($(1)_SDC_INPUTS) \
-	  $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/scan_finish.tcl $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+	  $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/scan_finish.tcl $$($(1)_TREE_SDC) $$($(1)_CTS_TCL) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/placed.odb $$($(1)_RESULTS)/3_place.odb; \
 	    cp $$($(1)_SDC) $$($(1)_RESULTS)/3_place.sdc; \
@@ -179,7 +179,9 @@ atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_PLACE_EXTRA = $(FLOW_DIR)/atrato_bf/pre_detail_place.tcl
-atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl
+atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
+atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl \
+  $(FLOW_DIR)/atrato_bf/post_route.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
 $(eval $(call level_rules,atrato_bf))
 
 atrato_bf_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_slow.lib

@@ -169,3 +169,36 @@ from the partition pins under ideal clocks, left the wire length ten times
 larger (2.7e6 to 2.5e7 um), and the density overflow stayed at 0.35 for
 2,000 iterations. The run was stopped, and run 17 places the top without
 the timing-driven passes.
+
+Run 17, placed for wire length and routability only, finished global
+placement in 80 s. After the tree and its repair, setup was -0.40 ns at one
+endpoint (``u_gain/total[5]``) and hold +0.15 ns. Global routing left 31
+overflows after 30 extra iterations (GRT-0116), all in the west channel
+between 0 and 115 um and 417 and 446 um, where ``u_lane1``'s south-west
+corner stands: there the channel carries ``u_lane0``'s 223 buses and
+``u_lane1``'s 111 outputs downwards, about 340 nets against about 364
+vertical tracks after the layer adjustments. The band across the corner
+region's middle was gone. The tree's report showed a second fault: the tree
+builder roots the partitions' branches at the middle of their pins, 1.37 mm
+east of ``clk_core``, so the trunk ran east along the south edge and back,
+and reached ``u_lane0`` at 2.72 ns against 2.22 ns for ``u_lane3``.
+
+Run 18 widened both edge channels to 120 um and moved ``clk_core`` to the
+corner region's east end. Global routing converged with no overflow, and the
+partition pins were reached from 1.65 to 2.13 ns. Setup after the tree was
+-1.02 ns, and -1.55 ns after the repair at global route, on one path:
+
+::
+
+   u_gain/rebuffer6466/X (sg13g2_buf_1)   0.130    6.939
+   ...                                    (44 more buf_1 in series)
+   u_gain/rebuffer6423/X (sg13g2_buf_1)   0.102   11.565
+   u_gain/total[5]$_DFF_P_/D                       11.962
+   slack (VIOLATED)                                -1.015
+
+The setup repair after the tree had isolated a load behind one more buffer
+on each pass; hold on that path had 2.36 ns to spare. The run was stopped at
+global route. From run 19 on, runs of four or more such buffers, each driving
+only the next, are taken out after the repair of the tree and after the
+repair at global route, and the tree's repair runs once more (139 and then 87
+buffers removed after the tree, none after global routing).

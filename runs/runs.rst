@@ -139,6 +139,42 @@ exclude the SRAM macros.
      - 462 gcells after 5 extra iterations, 1,488 after 25
      - 
      - about 26,000 cells of its own
+   * - 15
+     - ``atrato_bf``, corner region at 40% (321 um), ports four tracks apart, trunk buffered every 200 um
+     - global placement, stopped without converging
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 16
+     - ``lane_partition``, ECO sizes up the drivers of SRAM inputs
+     - whole sign-off run, SIGNOFF PASS
+     - +0.052
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 61,371 cells, 54.5% utilization, 61.6 mW
+   * - 17
+     - ``atrato_bf``, views of run 16, placed without timing-driven passes
+     - global route, failed (GRT-0116)
+     - -0.40 (after the tree)
+     -
+     - +0.15
+     - 31 at ``u_lane1``'s south-west corner
+     -
+     -
+   * - 18
+     - ``atrato_bf``, 120 um edge channels, ``clk_core`` at the corner region's east end
+     - global route, stopped
+     - -1.02 (after the tree), -1.55 (global route)
+     -
+     - +0.15
+     - 0
+     -
+     -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 14).
+:doc:`routing` (runs 8 to 19).

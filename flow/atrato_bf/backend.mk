@@ -4,8 +4,14 @@ include $(foreach step,$(BACKEND_STEPS),$(COMMON_DIR)/$(step).mk)
 # routing: diodes where nets cross a partition's edge
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
 
+# repair: chains of setup buffers taken out after each repair
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_route.tcl
+
 # clock tree: each partition pin is a leaf of the tree of its own. Clustered
-# four to a group, the pins were reached 1.7 ns apart.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+# four to a group, the pins were reached 1.7 ns apart. Buffered every 100 um,
+# the trunk to u_lane0 took ten buffers and 2.90 ns at the slow corner, which
+# with the partition's own 2.35 ns broke the 5.1 ns insertion limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 45 \
   -macro_clustering_size 1 -macro_clustering_max_diameter 50

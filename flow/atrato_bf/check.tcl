@@ -1,14 +1,14 @@
 # floorplan and scan targets of the block
 result setting [expr {[config_value MAX_ROUTING_LAYER] eq "Metal5"}] \
   "MAX_ROUTING_LAYER [config_value MAX_ROUTING_LAYER], specification Metal5"
-result setting [expr {[config_value PARTITION_CHANNEL] == 40 && [config_value EDGE_CHANNEL] == 100}] \
+result setting [expr {[config_value PARTITION_CHANNEL] == 40 && [config_value EDGE_CHANNEL] == 120}] \
   "channels [config_value PARTITION_CHANNEL] um between partitions, [config_value EDGE_CHANNEL] um at the edges"
 
 check_placed
 
 set die [$block getDieArea]
 set channel [ord::microns_to_dbu 40]
-set edge [ord::microns_to_dbu 100]
+set edge [ord::microns_to_dbu 120]
 set margin [ord::microns_to_dbu 20]
 
 # The notch corner is the one point of the die outline inside its bounding box.

@@ -33,13 +33,18 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7440
 
 # floorplan
-# the corner region's own utilization, which sets its height
-export TOP_UTILIZATION_TARGET = 0.50
+# The corner region's own utilization sets its height. At 0.50 (261 um)
+# about 1,490 nets crossed its middle against about 1,570 horizontal tracks,
+# and global routing overflowed there.
+export TOP_UTILIZATION_TARGET = 0.40
 # Placement buffers, the clock tree and hold repair add to the synthesized
 # cell area and its scan twins before sign-off measures utilization.
 export REPAIR_GROWTH = 1.20
 export PARTITION_CHANNEL = 40
-export EDGE_CHANNEL = 100
+# The west channel carries u_lane0's 223 buses and u_lane1's 111 outputs
+# past u_lane1's south-west corner. At 100 um that was about 340 vertical
+# nets against about 364 tracks, and global routing kept 31 overflows there.
+export EDGE_CHANNEL = 120
 export EDGE_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
@@ -60,7 +65,13 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+# Under ideal clocks the partitions' views count their own 2.35 ns of
+# insertion but not the top's, so the placer saw -8 ns on every path from a
+# partition pin. Its net weights then pulled logic along the arms, and after
+# its second timing pass the placement grew to ten times its wire length and
+# stopped converging. The top is placed for wire length and routability,
+# and timing is repaired after the clock tree.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 # Repair buffers on the long arm wires can land over the notch, far from any

@@ -64,11 +64,26 @@ proc place_notch_row {names x_end y} {
 place_notch_row [lane_ports 2] [expr {$lane2_x + $width - 20.0}] [expr {$notch_y - 0.5}]
 place_notch_row [lane_ports 3] [expr {$lane3_x + $width - 20.0}] [expr {$notch_y - 0.5}]
 
-# everything else, centred on the corner region
+# Everything else is centred on the corner region, four tracks apart. On
+# adjacent tracks the ports and their buffers crowded the region's middle.
 set south_pins [ports_matching {beam_valid beam_ready beam_last beam_id* beam_sample* beam_data*
-  ping_start clk_core rst_core_n reg_req reg_write reg_ack reg_addr* reg_wdata* reg_rdata*
+  ping_start rst_core_n reg_req reg_write reg_ack reg_addr* reg_wdata* reg_rdata*
   clk_reg rst_reg_n scan_en scan_mode scan_in* scan_out*}]
-set span [expr {[llength $south_pins] * $::pin_track}]
-place_pin_row $south_pins south [expr {$edge + ($width - $span) / 2}]
+set pitch [expr {4 * $::pin_track}]
+set x [expr {round(($edge + ($width - [llength $south_pins] * $pitch) / 2) / $pitch) * $pitch}]
+set index 0
+foreach name $south_pins {
+  set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.2 1.0} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+  incr index
+}
+
+# The core clock enters at the corner region's east end, where the tree
+# builder roots the partitions' branches, halfway along the arms. From the
+# middle of the corner region its trunk ran 1.37 mm east before the first
+# branch and then back.
+set clock_x [expr {round(($edge + $width - 5.0) / $::pin_track) * $::pin_track}]
+place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
 
 check_pins_placed
