@@ -4,6 +4,8 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_THREADS ?= 8
 
 STAGE = $(FLOW_DIR)/stage.sh
+empty :=
+space := $(empty) $(empty)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 export NUM_CORES = $(FLOW_THREADS)
 RTL_OF = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -94,22 +96,22 @@ route-$(1): grt-$(1)
 
 eco-$(1): route-$(1)
 	$(STAGE) $$($(1)_BUILD)/eco.odb $$($(1)_BUILD)/routed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $$($(1)_SDC_INPUTS) \
-	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_extract.tcl $$($(1)_VIEWS) -- \
+	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_extract.tcl $$($(1)_ECO_EXTRA) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/routed.odb $$($(1)_RESULTS)/5_route.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
 	    rm -f $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_eco_before.spef; \
 	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run; \
-	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$$($(1)_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco run; \
 	    cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_BUILD)/eco.odb'
 
 final-$(1): eco-$(1)
 	$(STAGE) $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/eco.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $(FLOW_DIR)/common/final.mk $$($(1)_SDC_INPUTS) \
-	  $$($(1)_TREE_SDC) $$($(1)_VIEWS) -- \
+	  $$($(1)_TREE_SDC) $$($(1)_FINAL_EXTRA) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/eco.odb $$($(1)_RESULTS)/5_route.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
-	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route final" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route final"$$($(1)_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
 	    for ext in gds v def spef; do cp $$($(1)_RESULTS)/6_final.$$$$ext $$($(1)_BUILD)/final.$$$$ext; done; \
 	    cp $$($(1)_RESULTS)/6_final.odb $$($(1)_BUILD)/final.odb'
 
@@ -134,6 +136,7 @@ SNAPSHOT_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.l
 
 lane_partition_JSON ?= $(PROJECT_DIR)/designs/lane_partition.json
 lane_partition_ROWS = common/rows.tcl
+lane_partition_ECO_TCL = $(FLOW_DIR)/common/eco.tcl
 lane_partition_SNAPSHOT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 lane_partition_SLOW_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 $(eval $(call level_rules,lane_partition))
@@ -179,6 +182,12 @@ atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_PLACE_EXTRA = $(FLOW_DIR)/atrato_bf/pre_detail_place.tcl
+atrato_bf_ECO_TCL = $(FLOW_DIR)/atrato_bf/eco.tcl
+atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl
+atrato_bf_FINAL_EXTRA = $(FLOW_DIR)/atrato_bf/pre_final_report.tcl $(BUILD_DIR)/lane_partition/final.gds
+# settings of the final step alone, so that the earlier steps stand
+atrato_bf_FINAL_VARS = $(space)PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_DIR)/atrato_bf/pre_final_report.tcl) \
+  ADDITIONAL_GDS=$(BUILD_DIR)/lane_partition/final.gds
 atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
 atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl \
   $(FLOW_DIR)/atrato_bf/post_route.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl

@@ -202,3 +202,43 @@ global route. From run 19 on, runs of four or more such buffers, each driving
 only the next, are taken out after the repair of the tree and after the
 repair at global route, and the tree's repair runs once more (139 and then 87
 buffers removed after the tree, none after global routing).
+
+Run 19 took the top through detailed routing: 24,382 violations after the
+first pass, 470 after the third, none after the eighth, and none left by
+the antenna check. Extracted, the routed top had setup -0.26 ns and hold
++0.14 ns. The ECO, as run on the partition, then made setup far worse:
+
+::
+
+   eco before:  worst slack max -0.26   worst slack min 0.14
+   eco after:   worst slack max -3.34   worst slack min 0.14
+
+   u_control_regs/cfg_commit_index[2]$_DFFE_PN0P_/Q   0.694    4.661
+   fanout4890/X (sg13g2_buf_4, 1.520 pF)              0.815    5.476
+   wire7330/X (sg13g2_buf_1)                          7.581   13.057
+   u_lane0/cfg_commit_index[2] (lane_partition)               13.099
+
+Its design repair had buffered millimetre arm nets with no parasitics for
+the new nets (EST-0027, wire-load models), and its 826 rerouted nets took
+35 minutes to clear 763 violations. The setup repair itself had only sized
+cells and swapped pins (82 and 57), to an estimated +0.032 ns. The top's ECO
+(run 20) now leaves the design repair out; the slew limit that it works to
+is the flow's own 1.0 ns, not the Liberty's. The stock final report also
+stopped (ODB-1111): it deletes every routing obstruction, and odb keeps its
+own over the L outline's notch, which the top's final step now leaves.
+
+Run 20 finished the top without any repair in its ECO stage (refill,
+extraction and report only), merged the partitions' GDS and ran the whole
+sign-off: SIGNOFF FAIL, 24 checks passed, among them DRC, LVS, antennas,
+routing, grid, IR drop (0.21%), crossings, clocks, power (276 mW) and
+mutants. It failed on setup (-0.746 ns, func, slow corner, register-port
+paths into ``u_control_regs``), on hold in shift mode at the lane ports
+(-0.228 ns), on 44 unbuffered lane ports, and on a netlist fault: the scan
+port buffers had moved each port onto a new net and left the port's name on
+the old one, so the written netlist drove ``scan_in`` ports twice, looped
+through ``scan_out`` ports and fed ``u_control_regs/flags[0]`` from the
+``scan_out[18]`` port (equivalence, RTL and gate-level checks fail on it).
+The database itself was sound. Run 21 renames every port net after its port
+in the ECO stage (35 nets); its sign-off run has not been made. The scan
+shift simulation of the top failed on the netlist of run 20 for the same
+reason and has not been run again.

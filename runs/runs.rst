@@ -175,6 +175,33 @@ exclude the SRAM macros.
      - 0
      -
      -
+   * - 19
+     - ``atrato_bf``, chains of setup rebuffers taken out after each repair
+     - detailed route; the ECO stopped (setup -3.34 ns after it)
+     - -0.25 (after the tree), -0.35 (global route), -0.26 (routed, extracted)
+     -
+     - +0.14
+     - 0
+     - 0
+     -
+   * - 20
+     - ``atrato_bf``, ECO without repair, metal fill, GDS
+     - whole sign-off run, FAIL
+     - -0.746
+     -
+     - -0.228 (shift)
+     - 0
+     - 0
+     -
+   * - 21
+     - ``atrato_bf``, ECO names every port net after its port
+     - final, sign-off not yet run
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 19).
+:doc:`routing` (runs 8 to 21).

@@ -9,15 +9,18 @@ form partial beams. The top deskews the lanes by sample index, adds the four
 partials, applies a time-varying gain and streams 16-bit I/Q beams on
 valid/ready. Configuration comes through a four-phase register port.
 
-![lane_partition routed](runs/lane_partition_routed.png)
+![atrato_bf routed](runs/atrato_bf_routed.png)
 
-The block is **not signed off**. `lane_partition` is routed to GDS, and its
-whole sign-off run is OPEN with one item pending: every check passes but one
-SRAM input slew, 1.4 ps over its limit. `atrato_bf` has reached its clock tree
-with the routed partition's views, and its global route still overflows along
-the top's south-edge ports; its routing, GDS and whole sign-off run are open. The figures below come from the runs recorded in
-`runs/` (the partition's sign-off figures are in `runs/signoff.csv`), on the
-commit that changed this table.
+The block is **not signed off**. `lane_partition` signs off: its whole
+sign-off run gives SIGNOFF PASS (run 16). `atrato_bf` is routed to GDS with
+no DRC or LVS error (run 20), and its whole sign-off run fails on setup
+(-0.746 ns), shift-mode hold at the lane ports (-0.228 ns), unbuffered lane
+ports, and a netlist fault at the scan ports that breaks the structure,
+equivalence, RTL and gate-level checks. Run 21 renames the port nets to mend
+that fault and has not been judged yet. Every miss is listed in
+`signoff/pending`. The figures below come from the runs recorded in `runs/`
+(sign-off figures in `runs/signoff.csv`), on the commit that changed this
+table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,22 +31,24 @@ commit that changed this table.
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off run |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.1% | `signoff --only coverage` |
 | four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 4 chains (203, 2,436, 2,436, 2,435 flops) pass on the final netlist | `make scan-sim-lane_partition` |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,372 placed | partition sign-off run |
+| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass on the final netlist of run 16; top: fails on the netlist of run 20 (scan port nets, see above) | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off run 16 |
 | cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
-| cells in all, about 86,000 | 86,000 | about 270,000 (4 x 61,372 placed in the partitions and about 24,000 in the placed top; open) | runs/size.rst, runs/routing.rst |
+| cells in all, about 86,000 | 86,000 | 269,971 placed (4 x 61,371 in the partitions, 24,487 in the top; open) | sign-off runs 16 and 20 |
 | partition utilization | 53% | 54.5% | partition sign-off run |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns | partition sign-off run |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off run 16 |
 | `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off run |
 | `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off run |
 | `lane_partition` power | | 61.6 mW in the workload | partition sign-off run |
-| setup WNS, `atrato_bf` | within 0.37 ns (5%) | -1.05 ns after the clock tree, hold +0.15 ns (open) | runs/routing.rst, run 14 |
-| top clock tree insertion | 5.1 ns block-wide | top registers up to 5.43 ns (open) | runs/routing.rst, run 14 |
-| top global route overflow | 0 | 462 gcells along the south-edge ports, not converging (open) | runs/routing.rst, run 14 |
-| flat timing, Gray bus table, block clock trees | see `doc/plan.rst` | scripts written, not yet run on a routed top | open |
+| `atrato_bf` setup / hold, all corners and modes | 0 | -0.746 ns / -0.228 ns (open) | top sign-off run 20 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.81 ns mean arrival, skew 0.28 ns, slew 126 ps; partition pins from 1.65 to 2.13 ns (estimate, placement parasitics) | top sign-off run 20, run 19 |
+| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off run 20 |
+| `atrato_bf` power | | 276 mW with the four partitions | top sign-off run 20 |
+| Gray bus table, partition | spread 2.5 ns, delay 5.0 ns | spread 0.157 and 0.096 ns, slack +3.99 and +4.07 ns (run 12, slow) | `make gray-table` |
+| flat timing, block clock trees, flat Gray table | see `doc/plan.rst` | not yet run on the routed top | open |
 
 Open items and their reasons are listed in `signoff/pending`,
-`runs/routing.rst` and `doc/design_review.rst` (case I6). `BEAM_CHANNELS` is 1,
+`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8, I9). `BEAM_CHANNELS` is 1,
 the legal value nearest the planned cell count (runs/size.rst). The RTL is
 frozen at commit `2b51195` (`doc/plan.rst`).
 
