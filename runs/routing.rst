@@ -242,3 +242,36 @@ The database itself was sound. Run 21 renames every port net after its port
 in the ECO stage (35 nets); its sign-off run has not been made. The scan
 shift simulation of the top failed on the netlist of run 20 for the same
 reason and has not been run again.
+
+Run 21's sign-off run no longer finds a loop, an undriven pin or a net
+with fighting drivers, and its equivalence and gate-level checks pass
+(24 runs). With one beam channel ``beam_id[7:6]`` are tied to 0 and are
+listed as allowed constants. Still failing: setup and shift-mode hold as in
+run 20, the unbuffered lane ports, and the comparison with the RTL, which
+finds ``beam_id[7:6]`` and 542 of 2,348 registers different, from
+``u_gain``'s product and total bits through the ``u_beam_output`` store to
+``beam_data``, and names 8 RTL registers that synthesis removed
+(``u_gain.product[45:42]``, ``product[129]`` and 3 more). Its cause is not
+yet confirmed.
+
+The block's scan shift simulation (both final netlists, 20 chains, 32,336
+scan flops) passes on run 21.
+
+Run 21's whole sign-off run, with ``beam_id[7:6]`` allowed as constants:
+
+::
+
+   SIGNOFF OPEN atrato_bf (not signed off): 27 passed; open: rtl, slack, electrical
+
+The project's own checks on sign-off's netlists and parasitics of runs 16
+and 21 (``make own-checks``): scan shift of both levels, the Gray pointer
+tables of the partition and of its four copies in the block at both corners,
+the utilization and channel widths of both levels, and the four-state check
+pass. Flat timing fails setup in func mode at the slow corner (-0.746 ns,
+322 endpoints, and -0.254 ns from ``u_lane3/part_valid`` into
+``u_combiner``) and passes in shift mode and at the fast corner; it meets
+hold in shift mode (+0.27 ns at the lane clocks), which the sign-off run,
+timing the partitions by their views, misses by 0.228 ns. The core clock
+tree meets insertion (at most 4.442 ns) and the skew within each level, and
+misses the block-wide skew, 1.051 ns against 0.8 ns, because the trunk
+reaches ``u_lane0``'s pin 0.48 ns after ``u_lane3``'s.

@@ -195,13 +195,13 @@ exclude the SRAM macros.
      -
    * - 21
      - ``atrato_bf``, ECO names every port net after its port
-     - final, sign-off not yet run
+     - whole sign-off run, FAIL
+     - -0.746
      -
-     -
-     -
+     - -0.228 (shift)
      - 0
-     -
-     -
+     - 0
+     - 24,487 cells of its own, 276 mW with the partitions
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 21).

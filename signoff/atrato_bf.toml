@@ -29,6 +29,12 @@ lef = "build/lane_partition/views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typ.lib" }
 
+# With one beam channel the channel field of beam_id is always 0.
+[[allow]]
+what = "constant_output"
+names = ["beam_id[6]", "beam_id[7]"]
+reason = "beam_id carries the channel in bits 7:6, and BEAM_CHANNELS is 1, so synthesis ties them to 0"
+
 # crossings
 # The partitions take their raw resets straight from the ports. Their reset
 # synchronizers and crossings are checked at the partition's own sign-off.

@@ -13,14 +13,12 @@ valid/ready. Configuration comes through a four-phase register port.
 
 The block is **not signed off**. `lane_partition` signs off: its whole
 sign-off run gives SIGNOFF PASS (run 16). `atrato_bf` is routed to GDS with
-no DRC or LVS error (run 20), and its whole sign-off run fails on setup
-(-0.746 ns), shift-mode hold at the lane ports (-0.228 ns), unbuffered lane
-ports, and a netlist fault at the scan ports that breaks the structure,
-equivalence, RTL and gate-level checks. Run 21 renames the port nets to mend
-that fault and has not been judged yet. Every miss is listed in
-`signoff/pending`. The figures below come from the runs recorded in `runs/`
-(sign-off figures in `runs/signoff.csv`), on the commit that changed this
-table.
+no DRC or LVS error (run 21), and its whole sign-off run is OPEN (27 checks pass) on setup
+(-0.746 ns), on shift-mode hold at the lane ports (-0.228 ns), on the
+unbuffered lane ports and on the comparison with the RTL, whose cause is
+not yet confirmed. Every miss is listed in `signoff/pending`. The figures
+below come from the runs recorded in `runs/` (sign-off figures in
+`runs/signoff.csv`), on the commit that changed this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +29,7 @@ table.
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off run |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.1% | `signoff --only coverage` |
 | four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass on the final netlist of run 16; top: fails on the netlist of run 20 (scan port nets, see above) | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass (run 16); block: 32,336 flops on 20 chains pass on the final netlists of runs 16 and 21 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
 | cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off run 16 |
 | cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
 | cells in all, about 86,000 | 86,000 | 269,971 placed (4 x 61,371 in the partitions, 24,487 in the top; open) | sign-off runs 16 and 20 |
@@ -40,12 +38,13 @@ table.
 | `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off run |
 | `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off run |
 | `lane_partition` power | | 61.6 mW in the workload | partition sign-off run |
-| `atrato_bf` setup / hold, all corners and modes | 0 | -0.746 ns / -0.228 ns (open) | top sign-off run 20 |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.81 ns mean arrival, skew 0.28 ns, slew 126 ps; partition pins from 1.65 to 2.13 ns (estimate, placement parasitics) | top sign-off run 20, run 19 |
-| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off run 20 |
+| `atrato_bf` setup / hold, all corners and modes | 0 | -0.746 ns / -0.228 ns (open) | top sign-off runs 20 and 21 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.81 ns mean arrival, skew 0.28 ns, slew 126 ps | top sign-off run 21 |
+| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off runs 20 and 21 |
 | `atrato_bf` power | | 276 mW with the four partitions | top sign-off run 20 |
-| Gray bus table, partition | spread 2.5 ns, delay 5.0 ns | spread 0.157 and 0.096 ns, slack +3.99 and +4.07 ns (run 12, slow) | `make gray-table` |
-| flat timing, block clock trees, flat Gray table | see `doc/plan.rst` | not yet run on the routed top | open |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners (runs 16 and 21) | `make gray-table` |
+| flat timing across both levels | 0 | func slow setup -0.746 ns, across the boundary -0.254 ns (open); shift and fast pass | `make flat-timing`, run 21 |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.442 ns, skew 0.478 ns in each partition, 0.293 ns in the top, 1.051 ns block-wide (open), slow corner | `make clock-trees`, run 21 |
 
 Open items and their reasons are listed in `signoff/pending`,
 `runs/routing.rst` and `doc/design_review.rst` (cases I6, I8, I9). `BEAM_CHANNELS` is 1,
