@@ -178,17 +178,19 @@ views-lane_partition: $(if $(filter placed,$(PARTITION_STAGE)),place,final)-lane
 atrato_bf_JSON ?= $(PROJECT_DIR)/design.json
 atrato_bf_ROWS = atrato_bf/rows.tcl
 atrato_bf_DEPENDS = views-lane_partition
-atrato_bf_VIEWS = $(PARTITION_VIEW_FILES)
+# every stage of the top reads the partition's views and its wire values
+atrato_bf_VIEWS = $(PARTITION_VIEW_FILES) $(FLOW_DIR)/atrato_bf/layer_rc.tcl
 atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_PLACE_EXTRA = $(FLOW_DIR)/atrato_bf/pre_detail_place.tcl
 atrato_bf_ECO_TCL = $(FLOW_DIR)/atrato_bf/eco.tcl
-atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl
+atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl $(FLOW_DIR)/atrato_bf/eco_sizing.tcl
 atrato_bf_FINAL_EXTRA = $(FLOW_DIR)/atrato_bf/pre_final_report.tcl $(BUILD_DIR)/lane_partition/final.gds
 # settings of the final step alone, so that the earlier steps stand
 atrato_bf_FINAL_VARS = $(space)PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_DIR)/atrato_bf/pre_final_report.tcl) \
   ADDITIONAL_GDS=$(BUILD_DIR)/lane_partition/final.gds
-atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
+atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl \
+  $(FLOW_DIR)/atrato_bf/partition_clocks.tcl
 atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl \
   $(FLOW_DIR)/atrato_bf/post_route.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
 $(eval $(call level_rules,atrato_bf))

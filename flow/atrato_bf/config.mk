@@ -24,6 +24,8 @@ export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/lane_partition_typ.lib $(SRAM_LI
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/lane_partition_fast.lib
 export CORNERS = slow fast
+# wire values of the estimates, scaled at the slow corner towards sign-off's
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -72,7 +74,17 @@ export PLACE_DENSITY = 0.60
 # stopped converging. The top is placed for wire length and routability,
 # and timing is repaired after the clock tree.
 export GPL_TIMING_DRIVEN = 0
+# The routability passes judge congestion by the global router's own
+# estimate. Their default estimate (RUDY) read the partitions' areas as
+# congested (44% of the tiles overflowed at every pass), inflated the top's
+# cells by 57% and spread them thin: u_gain's 6,600 cells over 1.1 mm, with
+# the final add's carry chain on wires of up to 200 um a gate (run 22).
+# Without the passes the corner region's west end overflowed in global
+# routing (980 and 1,499 overflows at densities of 0.60 and 0.50, runs 23
+# and 24). With the router's estimate the cells were inflated by 41% and
+# u_gain took 800 um.
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_use_grt
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
 # Repair buffers on the long arm wires can land over the notch, far from any
 # row, so legalization may move a cell up to about 1.9 mm.

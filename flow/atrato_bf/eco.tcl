@@ -1,18 +1,21 @@
-# No repair is made on the routed top yet, and the stage only refills,
-# extracts and reports. Three repairs on the routed database failed:
+# OpenROAD's repairs failed on the routed top:
 # - with the design repair, millimetre arm nets were buffered on wire-load
 #   estimates (EST-0027), and once rerouted setup fell from -0.26 to -3.34 ns
-# - sizing alone, in the incremental global route, stopped on a net with
-#   antenna diodes (RSZ-0074, "found route to 1 pins, expected 3"), with
-#   the guides built again as well
-# - sizing alone, outside it, crashed in the router's callbacks
+# - its timing repair, in the incremental global route, stopped on a net
+#   with antenna diodes (RSZ-0074, "found route to 1 pins, expected 3"),
+#   and crashed in the router's callbacks outside it
+# The design repair is left out, and setup is repaired by cell swaps alone,
+# timed on the extracted wires. Sign-off read the worst paths of run 21
+# about 0.5 ns worse than the flow's own extraction, so the swaps aim at
+# 0.5 ns of slack here.
 rename repair_design ::repair_design_skipped
 proc repair_design {args} {
   puts "eco: design repair left out at the top"
 }
+source $::env(BLOCK_DIR)/eco_sizing.tcl
 rename repair_timing ::repair_timing_skipped
 proc repair_timing {args} {
-  puts "eco: timing repair left out at the top"
+  ::size_setup_paths 0.5 6 0.08
 }
 
 # nets on ports renamed before the database is written

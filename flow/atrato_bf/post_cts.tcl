@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/partition_clocks.tcl
+::balance_partition_clocks
 source $::env(COMMON_DIR)/post_cts.tcl
 source $::env(BLOCK_DIR)/buffer_chains.tcl
 
