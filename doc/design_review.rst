@@ -229,3 +229,34 @@ not yet passing is listed as open in the README status table.
      - serious
      - Both edge channels are 120 um wide (about 437 tracks).
      - top-level global route overflow
+   * - I10
+     - The top's estimates read the slow corner's wires short of sign-off's
+       extraction. On the routed top, placement estimates gave -0.044 ns of
+       worst setup slack where sign-off read -0.746 ns, so the repairs left
+       fanout trees of single-drive buffers on millimetre wires.
+     - serious
+     - The top's flow scales every layer's resistance and capacitance by 1.2
+       at the slow corner, which brought the estimate to sign-off's figure on
+       that layout.
+     - top-level setup in the sign-off run
+   * - I11
+     - The tree builder gave each partition's clock pin a leaf of its own but
+       did not balance them: ``u_lane0``'s pin, at the end of the west
+       channel, was reached 0.57 ns after ``u_lane3``'s, and the core tree's
+       block-wide skew was 1.051 ns against 0.8 ns.
+     - moderate
+     - After the tree, the earlier pins get clock buffers beside them until
+       they are within 60 ps of the latest on the flow's estimates. Extracted,
+       they still arrive 0.25 to 0.45 ns after ``u_lane0``'s, and the skew
+       is 0.889 ns (open).
+     - ``make clock-trees``
+   * - I12
+     - The placer's routability passes, on their default congestion estimate,
+       counted the partitions' areas as overflowing and inflated the top's
+       cells by 57%, so ``u_gain`` was spread over 1.1 mm and its final add
+       crossed up to 200 um of wire a gate. Without the passes, the corner
+       region's west end overflowed in global routing.
+     - serious
+     - The routability passes take the global router's own congestion
+       estimate.
+     - top-level setup and global route overflow

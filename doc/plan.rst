@@ -365,9 +365,14 @@ block for ``clk_core``, and 0.5 ns for a lane clock. Leaf clusters hold at most
 Each partition's tree is built first. Its timing views carry the insertion from
 the partition's clock pin to its registers, and the top's tree builder counts
 that insertion at the four partition pins, so that the top's own registers are
-delayed to match the registers inside the partitions. Every step after the tree
-reads the constraints again, so that the port budgets count from the tree's
-mean arrival.
+delayed to match the registers inside the partitions. The builder does not
+balance the four partition pins against each other, so once the tree is built
+the earlier pins get clock buffers beside them until each is within 60 ps of
+the latest (``u_lane0``'s, at the end of the west channel) on the flow's
+estimated wires. Extracted, the other pins still arrive 0.25 to 0.45 ns after
+``u_lane0``'s, and the block-wide skew is 0.889 ns (run 25). Every step after the
+tree reads the constraints again, so that the port budgets count from the
+tree's mean arrival.
 
 Test
 ----

@@ -275,3 +275,109 @@ timing the partitions by their views, misses by 0.228 ns. The core clock
 tree meets insertion (at most 4.442 ns) and the skew within each level, and
 misses the block-wide skew, 1.051 ns against 0.8 ns, because the trunk
 reaches ``u_lane0``'s pin 0.48 ns after ``u_lane3``'s.
+
+Runs 22 to 25: closing the top's setup
+--------------------------------------
+
+Run 21's failing paths were fanout and repeater trees of single-drive buffers
+on wires of a millimetre or more (``u_reg_port`` into ``u_control_regs``, the
+output buffer's read and write, the sequencer's index) and the gain's final
+add, whose carry chain crossed up to 200 um of wire a gate. The flow had seen
+them met. On run 21's routed layout the same netlist read, at the slow
+corner:
+
+::
+
+   placement estimate, platform wire values     -0.044 ns
+   the flow's own extraction                    -0.258 ns
+   sign-off's extraction                        -0.746 ns
+   placement estimate, wire values x 1.12       -0.476 ns
+   placement estimate, wire values x 1.25       -0.974 ns
+
+From run 22 on, the top's estimates scale every layer's resistance and
+capacitance by 1.2 at the slow corner (``flow/atrato_bf/layer_rc.tcl``), and
+after the tree the three earlier partition clock pins get clock buffers
+beside them until they are within 60 ps of ``u_lane0``'s (21 buffers,
+``flow/atrato_bf/partition_clocks.tcl``). Run 22 then read -0.87 ns at global
+route, mostly in ``u_gain``, and was not routed.
+
+The cause of the spread was the placer's routability passes. Their default
+congestion estimate counted the partitions' areas as overflowing (44% of the
+tiles at every pass), inflated the top's cells by 57% and spread ``u_gain``'s
+6,600 cells over 1.1 mm of the corner region. Synthesis was not the limit:
+the gain alone, mapped as in the flow, has 2.8 ns from ``product`` to
+``total`` with ideal wires. Without the routability passes ``u_gain`` took
+380 um and the placed worst slack went from -4.6 to -2.1 ns, but global
+routing overflowed at the corner region's west end, where ``u_lane0``'s and
+``u_lane1``'s buses and the beam ports meet (run 23, 980 overflows at a
+density of 0.60; run 24, 1,499 at 0.50). Run 25 keeps the passes and gives
+them the global router's own estimate (``-routability_use_grt``): the cells
+were inflated by 41% and ``u_gain`` took 800 um.
+
+The top's ECO now sizes cells on failing paths by ``replace_cell`` alone
+(``flow/atrato_bf/eco_sizing.tcl``), timed on the extracted wires, aiming at
+0.5 ns of slack, the gap between the flow's extraction and sign-off's in run
+21. Tried on run 21's routed layout, it took the flow's TNS from -4.51 to
+-0.32 ns with 738 swaps but the worst slack only from -0.258 to -0.209 ns,
+since the cells on that path had no larger size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 25
+     - setup (ns)
+     - hold (ns)
+     - overflow
+   * - after the tree (estimate)
+     - -0.11
+     - +0.15
+     -
+   * - global route (estimate)
+     - -0.16
+     - +0.15
+     - 0
+   * - routed, the flow's extraction
+     - +0.47
+     - +0.11
+     -
+   * - after the ECO (20 swaps)
+     - +0.73
+     - +0.11
+     -
+   * - sign-off, worst over modes and corners
+     - +0.436
+     - +0.099 in func; -0.228 in shift at the lane ports
+     -
+
+Detailed routing took 13 minutes (run 21: about 35).
+
+The whole sign-off run of run 25 is OPEN with 28 checks passing, among them
+DRC, LVS, antennas, routing, IR drop (0.21%), RTL comparison, equivalence,
+gate-level simulation, mutants and power (276 mW):
+
+::
+
+   SIGNOFF OPEN atrato_bf (not signed off): 28 passed; open: slack, electrical
+
+Setup meets at every mode and corner (+0.436 ns, func, slow). The comparison
+with the RTL passes once the output buffer's words and four product bits are
+listed as moved by synthesis (``[[retimed]]``): with one beam channel the two
+channel bits of each word are constant, synthesis drops them and numbers the
+remaining 47 bits from 0, so the check had matched bits two places apart.
+What stays open at sign-off is the shift-mode hold at the lane ports, now a
+``tool:`` row, because the mean-arrival budget leaves the partitions'
+registers out and flat timing meets it (+0.27 ns), and the 44 lane ports
+without a buffer of the top's.
+
+The own checks on run 25 (``make own-checks``): scan shift of both levels,
+the Gray tables at both corners, utilization and channels and the four-state
+check pass. Flat timing meets setup at both corners (+0.049 ns at the slow
+corner, +0.553 ns across the boundary) and hold at the slow corner, and
+misses fast-corner hold by 0.032 ns at one output, ``scan_out[19]``, because
+the flat budget counts from the mean arrival over the partitions' registers
+too. The core tree's block-wide skew improved from 1.051 to 0.889 ns and
+still misses 0.8 ns: extracted, the balanced partition pins arrive 0.25 to
+0.45 ns after ``u_lane0``'s, since the estimates read its long trunk slow. A
+routed ECO that gave back 11 of the 21 buffers (2, 5 and 4 at ``u_lane1``,
+``u_lane2`` and ``u_lane3``) stopped on GRT-0703 in the incremental global
+route and was not kept.

@@ -202,6 +202,42 @@ exclude the SRAM macros.
      - 0
      - 0
      - 24,487 cells of its own, 276 mW with the partitions
+   * - 22
+     - ``atrato_bf``, slow-corner wire values scaled by 1.2, partition clock pins balanced
+     - global route, stopped
+     - -0.83 (after the tree), -0.87 (global route)
+     -
+     - +0.06
+     - 0
+     -
+     -
+   * - 23
+     - ``atrato_bf``, placed without the routability passes, density 0.60
+     - global route, 980 overflows
+     - -0.36 (after the tree)
+     -
+     - +0.15
+     - 980
+     -
+     -
+   * - 24
+     - ``atrato_bf``, as run 23 at density 0.50
+     - global route, 1,499 overflows
+     - -0.04 (after the tree)
+     -
+     - +0.15
+     - 1,499
+     -
+     -
+   * - 25
+     - ``atrato_bf``, routability passes on the global router's estimate, ECO by cell swaps
+     - whole sign-off run, OPEN
+     - +0.436
+     -
+     - -0.228 (shift, lane ports); +0.099 (func)
+     - 0
+     - 0
+     - 24,681 cells of its own, 276 mW with the partitions
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 21).
+:doc:`routing` (runs 8 to 25).

@@ -13,12 +13,16 @@ valid/ready. Configuration comes through a four-phase register port.
 
 The block is **not signed off**. `lane_partition` signs off: its whole
 sign-off run gives SIGNOFF PASS (run 16). `atrato_bf` is routed to GDS with
-no DRC or LVS error (run 21), and its whole sign-off run is OPEN (27 checks pass) on setup
-(-0.746 ns), on shift-mode hold at the lane ports (-0.228 ns), on the
-unbuffered lane ports and on the comparison with the RTL, whose cause is
-not yet confirmed. Every miss is listed in `signoff/pending`. The figures
-below come from the runs recorded in `runs/` (sign-off figures in
-`runs/signoff.csv`), on the commit that changed this table.
+no DRC or LVS error and meets setup at every mode and corner (run 25). Its
+whole sign-off run is OPEN (28 checks pass) on two rows of
+`signoff/pending`: shift-mode hold at the lane ports (-0.228 ns), a
+`tool:` row, because the port budget's mean clock arrival leaves out the
+partitions' registers, with flat timing standing in (+0.27 ns); and the 44
+lane ports that reach their partition without a buffer of the top's. Flat
+timing misses fast-corner hold by 0.032 ns at one scan output, and the core
+tree's block-wide skew is 0.889 ns against 0.8 ns. The figures below come
+from the runs recorded in `runs/` (sign-off figures in `runs/signoff.csv`),
+on the commit that changed this table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,25 +33,25 @@ below come from the runs recorded in `runs/` (sign-off figures in
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off run |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.1% | `signoff --only coverage` |
 | four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass (run 16); block: 32,336 flops on 20 chains pass on the final netlists of runs 16 and 21 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass (run 16); block: 32,336 flops on 20 chains pass on the final netlists of runs 16 and 25 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
 | cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off run 16 |
 | cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
-| cells in all, about 86,000 | 86,000 | 269,971 placed (4 x 61,371 in the partitions, 24,487 in the top; open) | sign-off runs 16 and 20 |
+| cells in all, about 86,000 | 86,000 | 270,165 placed (4 x 61,371 in the partitions, 24,681 in the top; open) | sign-off runs 16 and 25 |
 | partition utilization | 53% | 54.5% | partition sign-off run |
 | `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off run 16 |
 | `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off run |
 | `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off run |
 | `lane_partition` power | | 61.6 mW in the workload | partition sign-off run |
-| `atrato_bf` setup / hold, all corners and modes | 0 | -0.746 ns / -0.228 ns (open) | top sign-off runs 20 and 21 |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.81 ns mean arrival, skew 0.28 ns, slew 126 ps | top sign-off run 21 |
-| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off runs 20 and 21 |
-| `atrato_bf` power | | 276 mW with the four partitions | top sign-off run 20 |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners (runs 16 and 21) | `make gray-table` |
-| flat timing across both levels | 0 | func slow setup -0.746 ns, across the boundary -0.254 ns (open); shift and fast pass | `make flat-timing`, run 21 |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.442 ns, skew 0.478 ns in each partition, 0.293 ns in the top, 1.051 ns block-wide (open), slow corner | `make clock-trees`, run 21 |
+| `atrato_bf` setup / hold, all corners and modes | 0 | +0.436 ns / -0.228 ns in shift at the lane ports (open, `tool:` row), +0.099 ns in func | top sign-off run 25 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.79 ns mean arrival, skew 0.22 ns, slew 77 ps | top sign-off run 25 |
+| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off run 25 |
+| `atrato_bf` power | | 276 mW with the four partitions | top sign-off run 25 |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners (runs 16 and 25) | `make gray-table` |
+| flat timing across both levels | 0 | setup met at both corners (+0.049 ns, +0.553 ns across the boundary); hold at the fast corner -0.032 ns at `scan_out[19]` (open) | `make flat-timing`, run 25 |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.733 ns, skew 0.478 ns in each partition, 0.228 ns in the top, 0.889 ns block-wide (open), slow corner | `make clock-trees`, run 25 |
 
 Open items and their reasons are listed in `signoff/pending`,
-`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8, I9). `BEAM_CHANNELS` is 1,
+`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8 to I12). `BEAM_CHANNELS` is 1,
 the legal value nearest the planned cell count (runs/size.rst). The RTL is
 frozen at commit `2b51195` (`doc/plan.rst`).
 
