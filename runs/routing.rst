@@ -381,3 +381,11 @@ still misses 0.8 ns: extracted, the balanced partition pins arrive 0.25 to
 routed ECO that gave back 11 of the 21 buffers (2, 5 and 4 at ``u_lane1``,
 ``u_lane2`` and ``u_lane3``) stopped on GRT-0703 in the incremental global
 route and was not kept.
+
+Run 26 balanced the partition clock pins on the platform's wire values
+instead of the scaled ones, to meet the extracted arrivals of run 25. It
+placed 16 buffers (run 25: 21), but setup after the tree read -0.29 ns
+(run 25: -0.11 ns), and after the repair at global route (-0.092 ns) the
+removal of rebuffer chains took out 30 buffers, after which no repair runs
+and the worst slack was -2.35 ns. The run was stopped at global route and
+its change was not kept; run 25 stands.

@@ -238,6 +238,15 @@ exclude the SRAM macros.
      - 0
      - 0
      - 24,681 cells of its own, 276 mW with the partitions
+   * - 26
+     - ``atrato_bf``, as run 25 with the partition clock pins balanced on the platform's wire values
+     - global route, stopped
+     - -0.29 (after the tree), -2.35 (global route)
+     -
+     - +0.16
+     - 0
+     -
+     -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 25).
+:doc:`routing` (runs 8 to 26).
