@@ -78,3 +78,11 @@ max = 8400
 [[goal]]
 figure = "bench_outputs_missed"
 max = 0
+
+# Bounding box of the L with four partitions of 2,527 x 1,065 um, 40 um
+# channels between them, 120 um west and south edge channels, 20 um notch
+# margins and the 321 um corner region for the top's own logic:
+# 7,802 x 2,631 um.
+[[goal]]
+figure = "die_area_um2"
+max = 20530000
