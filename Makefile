@@ -26,7 +26,7 @@ cases:
 cases-check: $(VENV)/ok
 	rm -rf build/cases-check
 	$(VENV)/bin/python model/gen_cases.py --output build/cases-check
-	diff -r -x README.rst tests/cases build/cases-check
+	diff -r -x README.rst -x notch tests/cases build/cases-check
 
 model-test: $(VENV)/ok
 	$(VENV)/bin/python -m pytest -q model
@@ -67,7 +67,7 @@ own-checks:
 	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef build/$$level/final_fast.spef; \
 	done
 	status=0; \
-	for check in scan-sim-lane_partition scan-sim-atrato_bf flat-timing clock-trees gray-table utilization xcheck; do \
+	for check in scan-sim-lane_partition scan-sim-atrato_bf flat-timing clock-trees gray-table utilization notch-check xcheck; do \
 	  $(MAKE) $$check || status=1; \
 	done; exit $$status
 

@@ -29,7 +29,7 @@ proc ::balance_partition_clocks {} {
   }
   set added 0
   set buffered [dict create]
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
     set arrivals [dict create]
     foreach name $pins {
@@ -78,5 +78,5 @@ proc ::balance_partition_clocks {} {
       return $added
     }
   }
-  error "partition_clocks: pins still apart after 12 rounds"
+  error "partition_clocks: pins still apart after 30 rounds"
 }

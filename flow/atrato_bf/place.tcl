@@ -24,13 +24,26 @@ foreach blockage [$block getBlockages] {
 }
 puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um and east of [ord::dbu_to_microns [$upper xMax]] um"
 
-# The notch and the thin margins hold no rows. Soft blockages let repair
-# buffers drift there in global placement, out of the legalizer's reach, so
-# those areas are blocked outright.
+# The notch and the thin north and east margins hold no rows. Soft
+# blockages let repair buffers drift there in global placement, out of the
+# legalizer's reach, so those areas are blocked outright. The notch margins
+# keep their rows for the lane ports' buffers and the hold repair on them.
 set die [$block getDieArea]
 set lane0 [[$block findInst u_lane0] getBBox]
 set lane2 [[$block findInst u_lane2] getBBox]
 set lane3 [[$block findInst u_lane3] getBBox]
-odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$die xMax] [$die yMax]
-odb::dbBlockage_create $block [$upper xMax] [$lane2 yMax] [$die xMax] [$die yMax]
-odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$die yMax]
+set notch_x [expr {[$lane0 xMax] + [ord::microns_to_dbu $::env(NOTCH_MARGIN)]}]
+set notch_y [expr {[$lane2 yMax] + [ord::microns_to_dbu $::env(NOTCH_MARGIN)]}]
+odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$lane0 xMax] [$die yMax]
+odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
+odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$lane3 yMax]
+
+# lane port buffers
+source $::env(BLOCK_DIR)/notch_buffers.tcl
+::notch_buffers
+
+# Lane clocks run straight from their pins to the partitions, and each code
+# group and reset only to its buffer, so that repair keeps off them. The
+# buffers' outputs are left to hold repair.
+set_dont_touch [get_nets {rx*_code* clk_rx* rst_rx*_n}]
+set_dont_touch [get_cells notch_buffer_*]

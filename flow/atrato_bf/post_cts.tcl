@@ -3,13 +3,16 @@ source $::env(BLOCK_DIR)/partition_clocks.tcl
 source $::env(COMMON_DIR)/post_cts.tcl
 source $::env(BLOCK_DIR)/buffer_chains.tcl
 
+# Chains that the repair left are taken out and the repair runs once more,
+# so that the stage always ends on a repair.
 if {[::remove_rebuffer_chains]} {
+  detailed_placement
   estimate_parasitics -placement
   repair_timing_helper
-  ::remove_rebuffer_chains
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
+  puts "buffer chains: [llength [::rebuffer_chains]] chained rebuffers left by the last repair"
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -62,5 +62,26 @@ utilization:
 	  printf "%s: " $$db; $(REPORT_RESULT); \
 	done; exit $$status
 
+# The top's GDS holds the partitions' GDS, so the whole block is searched.
+TOP_GDS ?= $(BUILD_DIR)/atrato_bf/final.gds
+
+.PHONY: notch-check cell-classes
+
+notch-check:
+	@mkdir -p $(REPORT_OUT); status=0; \
+	log=$(REPORT_OUT)/notch_check.log; \
+	NOTCH_GDS=$(TOP_GDS) NOTCH_TOP=atrato_bf REPORT_FILE=$(REPORT_OUT)/notch_check.txt \
+	  klayout -b -r $(REPORTS_DIR)/notch_check.py > $$log 2>&1 || status=1; \
+	printf "%s: " $(TOP_GDS); $(REPORT_RESULT); exit $$status
+
+cell-classes:
+	@mkdir -p $(REPORT_OUT); status=0; \
+	for db in $(PARTITION_DB) $(TOP_DB); do \
+	  log=$(REPORT_OUT)/cell_classes_$$(basename $$(dirname $$db)).log; \
+	  CLASSES_DB=$$db REPORT_FILE=$${log%.log}.txt \
+	    openroad -no_init -exit $(REPORTS_DIR)/cell_classes.tcl > $$log 2>&1 || status=1; \
+	  printf "%s: " $$db; $(REPORT_RESULT); \
+	done; exit $$status
+
 reports-selftest:
 	$(REPORT_INPUTS) $(REPORTS_DIR)/selftest.sh $(REPORT_OUT)/selftest
