@@ -97,3 +97,68 @@ proc ::notch_buffers {} {
   global_connect
   puts "notch buffers: $count placed beside their pins"
 }
+
+# hard blockages over the notch margins, leaving the lane ports' buffers free
+proc ::block_notch_margins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set lane0 [[$block findInst u_lane0] getBBox]
+  set lane1 [[$block findInst u_lane1] getBBox]
+  set lane2 [[$block findInst u_lane2] getBBox]
+  set margin [ord::microns_to_dbu $::env(NOTCH_MARGIN)]
+  set notch_x [expr {[$lane0 xMax] + $margin}]
+  set notch_y [expr {[$lane2 yMax] + $margin}]
+  set x1 [$lane1 xMax]
+  set y1 [$lane2 yMax]
+
+  # one window around each lane's buffers
+  set windows [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^notch_buffer_(?:rst_)?rx(\d)} [$inst getName] -> lane]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $windows $lane]} {
+      lassign [dict get $windows $lane] wx1 wy1 wx2 wy2
+      dict set windows $lane [list [expr {min($wx1, [$box xMin])}] [expr {min($wy1, [$box yMin])}] \
+        [expr {max($wx2, [$box xMax])}] [expr {max($wy2, [$box yMax])}]]
+    } else {
+      dict set windows $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[dict size $windows] != 4} {
+    error "notch_buffers: buffers of [dict size $windows] lanes found, expected 4"
+  }
+
+  odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
+  set count 1
+  # west margin, cut across at the windows of lanes 0 and 1
+  set y $y1
+  foreach lane {1 0} {
+    lassign [dict get $windows $lane] wx1 wy1 wx2 wy2
+    if {$wx1 < $x1 || $wx2 > $notch_x} {
+      error "notch_buffers: lane $lane's buffers lie outside the west notch margin"
+    }
+    odb::dbBlockage_create $block $x1 $y $notch_x $wy1
+    odb::dbBlockage_create $block $x1 $wy1 $wx1 $wy2
+    odb::dbBlockage_create $block $wx2 $wy1 $notch_x $wy2
+    set y $wy2
+    incr count 3
+  }
+  odb::dbBlockage_create $block $x1 $y $notch_x [$die yMax]
+  # south margin, cut along at the windows of lanes 2 and 3
+  set x $notch_x
+  foreach lane {2 3} {
+    lassign [dict get $windows $lane] wx1 wy1 wx2 wy2
+    if {$wy1 < $y1 || $wy2 > $notch_y} {
+      error "notch_buffers: lane $lane's buffers lie outside the south notch margin"
+    }
+    odb::dbBlockage_create $block $x $y1 $wx1 $notch_y
+    odb::dbBlockage_create $block $wx1 $y1 $wx2 $wy1
+    odb::dbBlockage_create $block $wx1 $wy2 $wx2 $notch_y
+    set x $wx2
+    incr count 3
+  }
+  odb::dbBlockage_create $block $x $y1 [$die xMax] $notch_y
+  puts "notch margins: [expr {$count + 2}] blockages around the buffers of 4 lanes"
+}

@@ -27,20 +27,20 @@ puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um
 # The notch and the thin north and east margins hold no rows. Soft
 # blockages let repair buffers drift there in global placement, out of the
 # legalizer's reach, so those areas are blocked outright. The notch margins
-# keep their rows for the lane ports' buffers and the hold repair on them.
+# are blocked as well, except around the lane ports' buffers, until the
+# clock tree is built: open, they drew the tree's trunk up the west notch
+# margin, which then reached u_lane1 from the north 1.4 ns late. They are
+# opened for the hold repair behind the buffers.
 set die [$block getDieArea]
 set lane0 [[$block findInst u_lane0] getBBox]
-set lane2 [[$block findInst u_lane2] getBBox]
 set lane3 [[$block findInst u_lane3] getBBox]
-set notch_x [expr {[$lane0 xMax] + [ord::microns_to_dbu $::env(NOTCH_MARGIN)]}]
-set notch_y [expr {[$lane2 yMax] + [ord::microns_to_dbu $::env(NOTCH_MARGIN)]}]
 odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$lane0 xMax] [$die yMax]
-odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
-odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$lane3 yMax]
+odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$die yMax]
 
 # lane port buffers
 source $::env(BLOCK_DIR)/notch_buffers.tcl
 ::notch_buffers
+::block_notch_margins
 
 # Lane clocks run straight from their pins to the partitions, and each code
 # group and reset only to its buffer, so that repair keeps off them. The
