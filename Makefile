@@ -50,9 +50,17 @@ ci: cases-check model-test xcheck signoff-ci
 # the project's own checks on sign-off's netlists and parasitics. The flow's
 # netlist leaves out the antenna diodes that sign-off extracts.
 # A failed check does not stop the others; the target fails at the end.
+# The partition's sign-off runs while the top is built.
 signoff:
-	$(MAKE) final-lane_partition views-lane_partition final-atrato_bf
-	status=0; $(MAKE) signoff-levels || status=1; $(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) final-lane_partition views-lane_partition
+	status=0; mkdir -p build/signoff; \
+	{ signoff run signoff/lane_partition.toml > build/signoff/lane_partition.log 2>&1; \
+	  echo $$? > build/signoff/lane_partition.rc; } & \
+	$(MAKE) final-atrato_bf || status=1; \
+	wait; cat build/signoff/lane_partition.log; \
+	[ "$$(cat build/signoff/lane_partition.rc)" = 0 ] || status=1; \
+	if [ -f build/atrato_bf/final.odb ]; then signoff run signoff/atrato_bf.toml || status=1; fi; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 signoff-levels:
 	status=0; \

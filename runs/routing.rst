@@ -389,3 +389,34 @@ placed 16 buffers (run 25: 21), but setup after the tree read -0.29 ns
 removal of rebuffer chains took out 30 buffers, after which no repair runs
 and the worst slack was -2.35 ns. The run was stopped at global route and
 its change was not kept; run 25 stands.
+
+Runs 27 and 28: clock layers and the notch margins
+--------------------------------------------------
+
+Run 27 tried to remove the cause of the block-wide skew of run 25, the
+estimate of the long clock trunks. The platform estimates clock wires at
+2.49e-3 per um, about four times the resistance of Metal4 and Metal5. The
+run routed every clock net of the top on Metal4 and Metal5 alone, gave the
+estimates those layers' values (Metal5 across, Metal4 up, scaled by 1.2 at
+the slow corner like the signal wires) and put the trunks to the four
+partition pins under a rule of double spacing. The tree builder then gave a
+different tree, whose partition pins the estimate read at 2.20, 2.94, 1.40
+and 2.51 ns (run 25: 2.75, 1.95, 1.69 and 1.83 ns), and the balancing
+needed 25 buffers to 2.54 ns. Setup after the tree read -5.886 ns
+(run 25: -2.270 ns) and -2.75 ns after the repair (run 25: -0.11 ns), with
+174 chained rebuffers left, so the run was stopped at the tree and the
+change was not kept. The cause of the setup loss was not diagnosed; run 28
+showed that the notch margins, opened in the same run, account for most of
+it.
+
+Run 28 kept the platform's clock values and changed only the notch margins,
+which now hold rows for the lane ports' buffers. Before the tree the
+partition pins read 3.42, 4.16, 1.76 and 3.08 ns, the balancing took 37
+buffers to 3.98 ns, and setup after the tree read -5.852 ns. A tree built
+alone on the same placement showed why: with the notch margins free of
+blockages, the trunk's buffers legalized into the west notch margin, so the
+trunk climbed the margin to y = 2,347 um and reached ``u_lane1``'s pin, at
+its south-west corner, from there (5.66 ns through the estimate on the
+placement of run 25, 7.15 ns here). The margins are now blocked, except
+around the lane ports' buffers, until the tree is built, as the whole
+notch margin was in run 25, and opened for the hold repair.

@@ -247,6 +247,24 @@ exclude the SRAM macros.
      - 0
      -
      -
+   * - 27
+     - ``atrato_bf``, clock nets on Metal4 and Metal5 with those layers' estimate values, double-spaced trunks
+     - clock tree, stopped
+     - -5.886 (after the tree), -2.75 (after repair)
+     -
+     - +0.15
+     -
+     -
+     -
+   * - 28
+     - ``atrato_bf``, lane port buffers in 40 um notch margins, margins open during the tree
+     - clock tree, stopped
+     - -5.852 (after the tree)
+     -
+     -
+     -
+     -
+     -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 26).
+:doc:`routing` (runs 8 to 28).

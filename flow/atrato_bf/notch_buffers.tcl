@@ -130,6 +130,21 @@ proc ::block_notch_margins {} {
     error "notch_buffers: buffers of [dict size $windows] lanes found, expected 4"
   }
 
+  # Each window keeps 10 um of free rows around the buffers for the scan
+  # ports' pin buffers and the antenna diodes beside the lane pins.
+  set room [ord::microns_to_dbu 10.0]
+  dict for {lane window} $windows {
+    lassign $window wx1 wy1 wx2 wy2
+    if {$lane in {0 1}} {
+      set window [list [expr {max($x1, $wx1 - $room)}] [expr {$wy1 - $room}] \
+        [expr {min($notch_x, $wx2 + $room)}] [expr {min([$die yMax], $wy2 + $room)}]]
+    } else {
+      set window [list [expr {$wx1 - $room}] [expr {max($y1, $wy1 - $room)}] \
+        [expr {min([$die xMax], $wx2 + $room)}] [expr {min($notch_y, $wy2 + $room)}]]
+    }
+    dict set windows $lane $window
+  }
+
   odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
   set count 1
   # west margin, cut across at the windows of lanes 0 and 1
