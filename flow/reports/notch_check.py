@@ -17,13 +17,18 @@ def say(text=""):
     lines.append(text)
 
 
-def finish(status):
-    say("PASS" if status == 0 else "FAIL")
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if os.environ.get("REPORT_FILE"):
-        with open(os.environ["REPORT_FILE"], "w") as out:
-            out.write(text)
+# The report file lists every shape found. Given one, the console shows
+# only the first few, because fill alone can put millions in the notch.
+def finish(status, shapes=()):
+    verdict = "PASS" if status == 0 else "FAIL"
+    report = os.environ.get("REPORT_FILE", "")
+    shown = list(shapes[:20]) if report else list(shapes)
+    if len(shown) < len(shapes):
+        shown.append("... %d more in %s" % (len(shapes) - len(shown), report))
+    sys.stdout.write("\n".join(lines + shown + ["", verdict]) + "\n")
+    if report:
+        with open(report, "w") as out:
+            out.write("\n".join(lines + list(shapes) + ["", verdict]) + "\n")
     sys.stdout.flush()
     os._exit(status)
 
@@ -136,6 +141,7 @@ def overlaps_interior(shape, trans):
 # every shape of the flattened hierarchy, on every layer
 names = layer_names()
 found = {}
+extents = {}
 shapes = []
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
@@ -145,24 +151,24 @@ for layer_index in layout.layer_indexes():
         trans = iterator.trans()
         if overlaps_interior(shape, trans):
             key = (info.layer, info.datatype)
+            box = shape.bbox().transformed(trans)
             found[key] = found.get(key, 0) + 1
+            extents[key] = extents.get(key, db.Box()) + (box & notch)
             kind = "text" if shape.is_text() else "shape"
             shapes.append("%-8s %-24s %-5s %-32s %s" % (
-                "%d/%d" % key, names.get(key, ""), kind, iterator.cell().name,
-                box_text(shape.bbox().transformed(trans))))
+                "%d/%d" % key, names.get(key, ""), kind, iterator.cell().name, box_text(box)))
         iterator.next()
 
 say()
 if found:
-    say("%-8s %-24s %8s" % ("layer", "name", "shapes"))
+    say("shapes inside the notch: %d on %d layers" % (len(shapes), len(found)))
+    say()
+    say("%-8s %-24s %9s  %s" % ("layer", "name", "shapes", "extent in the notch (um)"))
     for key in sorted(found):
-        say("%-8s %-24s %8d" % ("%d/%d" % key, names.get(key, ""), found[key]))
-    say("%-8s %-24s %8d" % ("all", "", len(shapes)))
+        say("%-8s %-24s %9d  %s" % ("%d/%d" % key, names.get(key, ""), found[key], box_text(extents[key])))
+    say("%-8s %-24s %9d" % ("all", "", len(shapes)))
     say()
     say("%-8s %-24s %-5s %-32s %s" % ("layer", "name", "kind", "cell", "box in the top (um)"))
-    lines.extend(shapes)
-    say()
-    say("%d shapes on %d layers lie inside the notch" % (len(shapes), len(found)))
-    finish(1)
+    finish(1, shapes)
 say("no shape on any layer lies inside the notch")
 finish(0)
