@@ -13,17 +13,13 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
 
-# The notch margins' rows lie off the regular straps: a TopMetal1 strap runs
-# up the west notch margin and the channel below it, and a TopMetal2 strap
-# along the south notch margin.
+# The rows of the south notch margin lie between the regular TopMetal2
+# straps, so one more strap runs along it. The west notch margin has a
+# regular TopMetal1 strap.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set lane0 [[$block findInst u_lane0] getBBox]
 set lane2 [[$block findInst u_lane2] getBBox]
-set west_x [expr {([$lane0 xMax] + [$lane2 xMin]) / 2 - [$core xMin]}]
-set south_y [expr {([$lane2 yMax] + [ord::microns_to_dbu 6.0]) - [$core yMin]}]
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.4 -number_of_straps 1 \
-  -offset [expr {[ord::dbu_to_microns $west_x] - 1.6}]
+set south_y [expr {[$lane2 yMax] + [ord::microns_to_dbu 6.0] - [$core yMin]}]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -number_of_straps 1 \
   -offset [ord::dbu_to_microns $south_y] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
