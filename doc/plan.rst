@@ -316,12 +316,7 @@ At the plan's height-to-width ratio of 0.42 this gives a core of
 
 Top. The partitions are separated by 40 um channels, in which no bus runs
 lengthwise. The west and south edges keep 120 um channels for the arm-end
-buses and their repeaters, and the north and east edges a 20 um margin. The
-two notch margins are 40 um wide, so that each holds rows for the input
-buffers of its lane ports and the hold repair behind them. The west one then
-continues the channel between ``u_lane1`` and ``u_lane2`` up to the north
-edge. Widening them moves only the notch's inner corner, so the outline is
-unchanged. A vertical
+buses and their repeaters, and the other edges a 20 um margin. A vertical
 40 um channel holds 166 tracks on each of Metal2 and Metal4, about 100 of them
 usable, against the 223 core-side pins of a partition at one channel (part_
 and stat_ outputs, seq_ and cfg_ inputs, core scan chains), so those buses run
@@ -340,8 +335,8 @@ between the region's west and east halves crosses its middle on Metal3 or
 Metal5, and at 50% utilization (261 um, with the south channel below it)
 about 1,490 nets met about 1,570 horizontal tracks there, so global routing
 overflowed (case I8). The top's own logic is kept in it. The bounding box is
-then 7,690.72 x 2,602.98 um (20,018,836 um2) and the notch 5,040.48 x
-1,392.14 um, 35.1% of the box (case R11 of the review: two identical,
+then 7,690.72 x 2,602.98 um (20,018,836 um2) and the notch 5,060.48 x
+1,412.14 um, 35.7% of the box (case R11 of the review: two identical,
 unrotated partitions per arm leave at least a third of the box to the
 notch).
 

@@ -10,7 +10,6 @@ set die [$block getDieArea]
 set channel [ord::microns_to_dbu 40]
 set edge [ord::microns_to_dbu 120]
 set margin [ord::microns_to_dbu 20]
-set notch_margin [ord::microns_to_dbu 40]
 
 # The notch corner is the one point of the die outline inside its bounding box.
 set outline [[$block getDieAreaPolygon] getPoints]
@@ -57,8 +56,8 @@ if {[dict size $boxes] == 4 && [llength $notch] == 2} {
   gap "south channel at u_lane3" [expr {[$lane3 yMin] - [$die yMin]}] $edge
   gap "north margin" [expr {[$die yMax] - [$lane0 yMax]}] $margin
   gap "east margin" [expr {[$die xMax] - [$lane3 xMax]}] $margin
-  gap "west notch margin" [expr {$notch_x - [$lane0 xMax]}] $notch_margin
-  gap "south notch margin" [expr {$notch_y - [$lane2 yMax]}] $notch_margin
+  gap "west notch margin" [expr {$notch_x - [$lane0 xMax]}] $margin
+  gap "south notch margin" [expr {$notch_y - [$lane2 yMax]}] $margin
 
   # lanes on the notch edges in lane order, the rest along the corner region
   set count 0

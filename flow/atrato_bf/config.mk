@@ -48,10 +48,6 @@ export PARTITION_CHANNEL = 40
 # nets against about 364 tracks, and global routing kept 31 overflows there.
 export EDGE_CHANNEL = 120
 export EDGE_MARGIN = 20
-# The notch margins hold the rows of the lane ports' buffers. At 40 um the
-# west one lines up with the channel between u_lane1 and u_lane2, and the
-# notch gives up 20 um on each inner edge while the outline stays the same.
-export NOTCH_MARGIN = 40
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl

@@ -11,7 +11,6 @@ set margin_y 3.78
 set channel $::env(PARTITION_CHANNEL)
 set edge $::env(EDGE_CHANNEL)
 set margin $::env(EDGE_MARGIN)
-set notch_margin $::env(NOTCH_MARGIN)
 
 set partition [[ord::get_db] findMaster lane_partition]
 set width [ord::dbu_to_microns [$partition getWidth]]
@@ -23,8 +22,8 @@ set corner_height [expr {ceil($logic_area / $::env(TOP_UTILIZATION_TARGET) / $wi
 
 set die_width [expr {$edge + 3 * $width + 2 * $channel + $margin}]
 set die_height [expr {$edge + $corner_height + 2 * $height + $channel + $margin}]
-set notch_x [expr {$edge + $width + $notch_margin}]
-set notch_y [expr {$edge + $height + $notch_margin}]
+set notch_x [expr {$edge + $width + $margin}]
+set notch_y [expr {$edge + $height + $margin}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y \

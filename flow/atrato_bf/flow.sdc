@@ -12,16 +12,9 @@ unset_case_analysis [get_ports scan_mode]
 # repeaters on them.
 set_max_transition 1.0 [current_design]
 
-# The shift mode budgets the lane inputs' hold from the lane clock's edge at
-# its pin, 2.0 ns tighter than the functional mode, so the flow repairs hold
-# against the shift mode's 0.0 ns.
-foreach lane {0 1 2 3} {
-  set_input_delay -clock clk_rx$lane -min 0.0 [get_ports rx${lane}_code*]
-}
-
-# Flat timing budgets the core outputs from the block-wide mean arrival of
+# Flat timing budgets the top's core outputs from the block-wide mean arrival of
 # clk_core, which the partitions' registers put about 0.23 ns after the
 # top's own. The flow repairs their hold against a reference 0.3 ns later
 # than sign-off's, so that both meet.
 set_output_delay {*}$core_reference -min -0.3 $beam_outputs
-set_output_delay {*}$core_reference -min -0.3 $core_scan_out
+set_output_delay {*}$core_reference -min -0.3 [get_ports {scan_out[17] scan_out[18] scan_out[19]}]

@@ -1,12 +1,19 @@
 # Metal fill covers the die's bounding box, and the notch belongs to the
 # PHY cluster, so fill inside the notch is removed again.
 set block [ord::get_db_block]
-set lane0 [[$block findInst u_lane0] getBBox]
-set lane2 [[$block findInst u_lane2] getBBox]
 set die [$block getDieArea]
-set margin [ord::microns_to_dbu $::env(NOTCH_MARGIN)]
-set notch_x [expr {[$lane0 xMax] + $margin}]
-set notch_y [expr {[$lane2 yMax] + $margin}]
+set outline [[$block getDieAreaPolygon] getPoints]
+set notch {}
+for {set index 0} {$index < [$outline size]} {incr index} {
+  set point [$outline get $index]
+  if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
+    set notch [list [$point x] [$point y]]
+  }
+}
+if {[llength $notch] != 2} {
+  error "notch_fill: the die outline has no notch corner"
+}
+lassign $notch notch_x notch_y
 
 set removed 0
 set kept 0

@@ -81,35 +81,3 @@ proc ::balance_partition_clocks {} {
   error "partition_clocks: pins still apart after 30 rounds"
 }
 
-# The notch margins' blockages give way to the notch's own once the tree is
-# built, so that hold repair can place cells beside the lane ports' buffers.
-proc ::open_notch_margins {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set lane0 [[$block findInst u_lane0] getBBox]
-  set lane1 [[$block findInst u_lane1] getBBox]
-  set lane2 [[$block findInst u_lane2] getBBox]
-  set lane3 [[$block findInst u_lane3] getBBox]
-  set margin [ord::microns_to_dbu $::env(NOTCH_MARGIN)]
-  set opened 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft]} {
-      continue
-    }
-    set margins [expr {[$box xMin] >= [$lane1 xMax] && [$box yMin] >= [$lane2 yMax]}]
-    set north [expr {[$box xMin] == [$die xMin] && [$box yMin] == [$lane0 yMax] && [$box xMax] == [$lane0 xMax]}]
-    set east [expr {[$box xMin] == [$lane3 xMax] && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]}]
-    if {$margins || $north || $east} {
-      odb::dbBlockage_destroy $blockage
-      incr opened
-    }
-  }
-  if {$opened != 17} {
-    error "partition_clocks: found $opened of the 17 margin and notch blockages"
-  }
-  odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$lane0 xMax] [$die yMax]
-  odb::dbBlockage_create $block [expr {[$lane0 xMax] + $margin}] [expr {[$lane2 yMax] + $margin}] [$die xMax] [$die yMax]
-  odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$lane3 yMax]
-  puts "partition_clocks: notch margins opened"
-}

@@ -12,16 +12,6 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
-
-# The rows of the south notch margin lie between the regular TopMetal2
-# straps, so one more strap runs along it. The west notch margin has a
-# regular TopMetal1 strap.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set lane2 [[$block findInst u_lane2] getBBox]
-set south_y [expr {[$lane2 yMax] + [ord::microns_to_dbu 6.0] - [$core yMin]}]
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -number_of_straps 1 \
-  -offset [ord::dbu_to_microns $south_y] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -11,12 +11,11 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set channel $::env(PARTITION_CHANNEL)
 set edge $::env(EDGE_CHANNEL)
 set margin $::env(EDGE_MARGIN)
-set notch_margin $::env(NOTCH_MARGIN)
 set partition [[ord::get_db] findMaster lane_partition]
 set width [ord::dbu_to_microns [$partition getWidth]]
 set height [ord::dbu_to_microns [$partition getHeight]]
-set notch_x [expr {$edge + $width + $notch_margin}]
-set notch_y [expr {$edge + $height + $notch_margin}]
+set notch_x [expr {$edge + $width + $margin}]
+set notch_y [expr {$edge + $height + $margin}]
 
 # clock amid the code bits, as at the partition
 proc lane_ports {lane} {

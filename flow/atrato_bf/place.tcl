@@ -24,26 +24,13 @@ foreach blockage [$block getBlockages] {
 }
 puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um and east of [ord::dbu_to_microns [$upper xMax]] um"
 
-# The notch and the thin north and east margins hold no rows. Soft
-# blockages let repair buffers drift there in global placement, out of the
-# legalizer's reach, so those areas are blocked outright. The notch margins
-# are blocked as well, except around the lane ports' buffers, until the
-# clock tree is built: open, they drew the tree's trunk up the west notch
-# margin, which then reached u_lane1 from the north 1.4 ns late. They are
-# opened for the hold repair behind the buffers.
+# The notch and the thin margins hold no rows. Soft blockages let repair
+# buffers drift there in global placement, out of the legalizer's reach, so
+# those areas are blocked outright.
 set die [$block getDieArea]
 set lane0 [[$block findInst u_lane0] getBBox]
+set lane2 [[$block findInst u_lane2] getBBox]
 set lane3 [[$block findInst u_lane3] getBBox]
-odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$lane0 xMax] [$die yMax]
+odb::dbBlockage_create $block [$die xMin] [$lane0 yMax] [$die xMax] [$die yMax]
+odb::dbBlockage_create $block [$upper xMax] [$lane2 yMax] [$die xMax] [$die yMax]
 odb::dbBlockage_create $block [$lane3 xMax] [$die yMin] [$die xMax] [$die yMax]
-
-# lane port buffers
-source $::env(BLOCK_DIR)/notch_buffers.tcl
-::notch_buffers
-::block_notch_margins
-
-# Lane clocks run straight from their pins to the partitions, and each code
-# group and reset only to its buffer, so that repair keeps off them. The
-# buffers' outputs are left to hold repair.
-set_dont_touch [get_nets {rx*_code* clk_rx* rst_rx*_n}]
-set_dont_touch [get_cells notch_buffer_*]

@@ -1,5 +1,4 @@
 source $::env(BLOCK_DIR)/partition_clocks.tcl
-::open_notch_margins
 ::balance_partition_clocks
 source $::env(COMMON_DIR)/post_cts.tcl
 source $::env(BLOCK_DIR)/buffer_chains.tcl
