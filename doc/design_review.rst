@@ -260,3 +260,64 @@ not yet passing is listed as open in the README status table.
      - The routability passes take the global router's own congestion
        estimate.
      - top-level setup and global route overflow
+   * - I13
+     - The 44 lane code-group and reset ports run from the notch pins to
+       their partition's lane pins, 64 to 90 um away, with no cell of the
+       top's, because the 20 um notch margins hold no rows. A block handed
+       to integration buffers every port at its edge, and the nets' antenna
+       diodes stand up to 1.1 mm away.
+     - moderate
+     - Tried in runs 28 and 29: 40 um notch margins with rows, a TopMetal2
+       strap along the south one and a buffer beside every lane port. Open
+       margins drew the clock trunk up the west margin (1.4 ns late at
+       ``u_lane1``), and with the margins blocked until the tree global
+       routing overflowed in the west channel (1,161), so the change was
+       not kept. Open.
+     - sign-off ``electrical`` at the top
+   * - I14
+     - Shift-mode hold at the lane ports misses by 0.228 ns at the slow
+       corner (40 endpoints): the shift budget counts from the lane clock's
+       edge at its port, which is the reference given to integration, while
+       the partition's registers see the clock after its internal insertion.
+     - serious
+     - The port buffers of I13 and hold repair against the shift budget
+       (0.0 ns) in the flow. Not reached while I13 is open.
+     - sign-off ``slack`` in ``shift``
+   * - I15
+     - The core tree's block-wide skew was 0.889 ns against 0.8 ns. The
+       partition clock pins were balanced on estimates that read the long
+       trunk to ``u_lane0`` slow, and extracted the others arrived 0.25 to
+       0.45 ns after it.
+     - moderate
+     - Three attempts: balancing on the scaled estimates (run 25), on the
+       platform's wire values (run 26, setup lost) and with the clock nets
+       on Metal4 and Metal5 under those layers' estimates and a
+       double-spaced trunk (runs 27 and 30, setup lost at the tree). The
+       first stands. Open.
+     - ``make clock-trees`` (run 31)
+   * - I16
+     - Flat timing missed fast-corner hold by 0.032 ns at ``scan_out[19]``,
+       because its output budget counts from the block-wide mean arrival of
+       ``clk_core``, about 0.23 ns after the top's own registers, which
+       sign-off uses.
+     - minor
+     - The flow repairs the hold of the beam stream and of the top's chain
+       outputs against a reference 0.3 ns later than sign-off's.
+     - ``make flat-timing`` (run 31)
+   * - I17
+     - The removal of rebuffer chains after a repair ran no repair after
+       it: in run 26 the global-route stage fell from -0.092 to -2.35 ns
+       when 30 chained buffers were taken out.
+     - serious
+     - After the tree and after global routing, a removal of chains is
+       followed by a second repair, so that each stage ends on a repair.
+     - the tree and global-route logs of run 31
+   * - I18
+     - The notch belongs to the PHY cluster, but the top's metal fill
+       covered the die's bounding box: 1,929,388 fill shapes on Metal1 to
+       TopMetal2 lay in the notch of the rebuilt run 25.
+     - serious
+     - The final step removes every fill shape that reaches into the notch,
+       and ``make notch-check`` (in ``make signoff``) fails on any shape of
+       the block inside it.
+     - ``make notch-check`` (run 31)

@@ -390,8 +390,8 @@ removal of rebuffer chains took out 30 buffers, after which no repair runs
 and the worst slack was -2.35 ns. The run was stopped at global route and
 its change was not kept; run 25 stands.
 
-Runs 27 and 28: clock layers and the notch margins
---------------------------------------------------
+Runs 27 to 30: clock layers and the lane port buffers
+-----------------------------------------------------
 
 Run 27 tried to remove the cause of the block-wide skew of run 25, the
 estimate of the long clock trunks. The platform estimates clock wires at
@@ -405,18 +405,67 @@ and 2.51 ns (run 25: 2.75, 1.95, 1.69 and 1.83 ns), and the balancing
 needed 25 buffers to 2.54 ns. Setup after the tree read -5.886 ns
 (run 25: -2.270 ns) and -2.75 ns after the repair (run 25: -0.11 ns), with
 174 chained rebuffers left, so the run was stopped at the tree and the
-change was not kept. The cause of the setup loss was not diagnosed; run 28
-showed that the notch margins, opened in the same run, account for most of
-it.
+change was not kept. Run 28 then showed that the floorplan changes made in the same
+run (open notch margins and a second TopMetal1 strap) account for most of
+that loss, so this run does not judge the clock layers on their own.
 
 Run 28 kept the platform's clock values and changed only the notch margins,
-which now hold rows for the lane ports' buffers. Before the tree the
-partition pins read 3.42, 4.16, 1.76 and 3.08 ns, the balancing took 37
-buffers to 3.98 ns, and setup after the tree read -5.852 ns. A tree built
-alone on the same placement showed why: with the notch margins free of
-blockages, the trunk's buffers legalized into the west notch margin, so the
-trunk climbed the margin to y = 2,347 um and reached ``u_lane1``'s pin, at
-its south-west corner, from there (5.66 ns through the estimate on the
-placement of run 25, 7.15 ns here). The margins are now blocked, except
-around the lane ports' buffers, until the tree is built, as the whole
-notch margin was in run 25, and opened for the hold repair.
+which now hold rows for the lane ports' buffers, with one more TopMetal1
+strap up the channel beside ``u_lane2`` and one more TopMetal2 strap along
+the south margin. Before the tree the partition pins read 3.42, 4.16, 1.76
+and 3.08 ns, the balancing took 37 buffers to 3.98 ns, and setup after the
+tree read -5.852 ns. Two causes were found, both in the floorplan.
+
+- With the notch margins free of blockages, the trunk's buffers were
+  legalized into the west notch margin, so the trunk climbed it to
+  y = 2,347 um and reached ``u_lane1``'s pin, at its south-west corner, from
+  there. A tree built alone on the placement gave that pin 7.15 ns through
+  the estimate, against 5.66 ns on the rebuilt placement of run 25. The
+  margins are now blocked, except around the port buffers, until the tree
+  is built, and opened for the hold repair. A rerun with only that change
+  balanced the pins as in run 25 (21 buffers to 2.53 ns) and still read
+  -5.828 ns after the tree.
+- The placement itself was 3 ns worse: with ideal clocks its estimate read
+  -4.339 ns (rebuilt run 25: -1.346 ns), on a final add of ``u_combiner``
+  whose result crossed ten repeaters over 1.9 mm. The channel beside
+  ``u_lane2`` already has a regular TopMetal1 strap, and the second one put
+  a via stack on every rail there, which the placer's routability passes,
+  judging congestion by the global router, counted against the channel.
+  Without it the placement read -1.459 ns.
+
+The clean rebuild of run 25 also showed the notch full of metal fill
+(1,929,388 shapes on Metal1 to TopMetal2, no drawn shape), found by the new
+notch check. The final step now removes fill from the notch.
+
+Run 29 kept the margins blocked until the tree and dropped the second
+TopMetal1 strap. Setup after the tree was -0.06 ns and hold +0.15 ns, but
+global routing ended with 1,161 overflows after 30 extra iterations (run 25
+needed 12 to reach none), on Metal2 and Metal3 in the west channel and in
+the gcells over the partitions' edges beside it, between y = 1,200 and
+1,700 um. The router had sent nets through gcells of no capacity:
+
+::
+
+   violation type: Horizontal congestion
+        srcs: net:net4105
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (144.0000, 1339.2000) - (151.2000, 1346.4000) on Layer -
+
+``net4105`` joins two repeaters that the placement's design repair put on
+a straight line across ``u_lane1``: one was legalized in the channel above
+it (y = 1,504 um), the other in the corner region below it (y = 423 um).
+The placement held 29 such two-pin nets across a partition against 15 on
+run 25's, and their detours filled the west channel, which run 25 already
+used to within a few tracks. A lower layer adjustment (0.1 on Metal2, 0.05
+on Metal3) left 796 overflows. The port buffers and the notch margins are
+therefore not kept, and run 31 is built on run 25's floorplan.
+
+Run 30 repeated run 27's clock change (clock nets on Metal4 and Metal5,
+their estimates from those layers, double-spaced trunks) on run 29's
+floorplan. The partition pins were balanced with 16 buffers to 1.77 ns
+(run 29: 2.53 ns), so the top's registers moved earlier as well, but setup
+after the tree stayed at -0.51 ns at a lane-partition scan input that the
+repair could not mend, and global routing overflowed as in run 29 (1,263).
+Neither run reached extraction, so the change's effect on the block-wide
+skew is not known. Of the three attempts at the skew (runs 25, 26 and 27
+with 30), the first stands.

@@ -257,14 +257,32 @@ exclude the SRAM macros.
      -
      -
    * - 28
-     - ``atrato_bf``, lane port buffers in 40 um notch margins, margins open during the tree
+     - ``atrato_bf``, lane port buffers in 40 um notch margins, margins open during the tree, a second TopMetal1 strap beside ``u_lane2``
      - clock tree, stopped
-     - -5.852 (after the tree)
+     - -4.339 (placement), -5.852 (after the tree)
      -
      -
      -
+     -
+     -
+   * - 29
+     - ``atrato_bf``, as run 28 with the margins blocked until the tree and one TopMetal1 strap
+     - global route, 1,161 overflows
+     - -1.459 (placement), -0.06 (after the tree)
+     -
+     - +0.15
+     - 1,161
+     -
+     -
+   * - 30
+     - ``atrato_bf``, as run 29 with the clock nets on Metal4 and Metal5 (run 27's change)
+     - global route, 1,263 overflows
+     - -0.51 (after the tree)
+     -
+     - +0.15
+     - 1,263
      -
      -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 28).
+:doc:`routing` (runs 8 to 30).

@@ -59,3 +59,150 @@ estimate of 18,000 cells per partition assumed a far smaller datapath than the
 arithmetic of the specification needs: every VE read is a 14 x 16 delay
 multiply pair and a three-multiply rotation, and the two configuration copies
 alone hold about 1,900 flops. The remaining excess is listed as open in the README.
+
+Placed cells by class
+---------------------
+
+The cells of both levels were counted by class with ``make cell-classes``
+(``flow/reports/cell_classes.tcl``) on the final databases of a rebuild of
+both levels from a clean checkout of commit ``f76ab21`` (``make
+final-lane_partition views-lane_partition final-atrato_bf``). The synthesized
+counts come from the synthesis statistics of the same rebuild. The rebuild
+gives 61,371 placed cells in the partition and 24,681 in the top, the counts
+of sign-off runs 16 and 25. As in sign-off, fill cells are not placed cells,
+and the SRAMs and partitions are counted as macros. Neither level has
+latches, decap or tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lane_partition`` synthesized
+     - ``lane_partition`` placed
+     - ``atrato_bf`` synthesized
+     - ``atrato_bf`` placed
+   * - logic
+     - 38,357
+     - 38,357
+     - 13,638
+     - 13,638
+   * - synthesis buffers
+     - 3,202
+     - 0
+     - 1,083
+     - 0
+   * - plain flops
+     - 7,511
+     - 0
+     - 2,296
+     - 0
+   * - scan flops
+     - 0
+     - 7,510
+     - 0
+     - 2,296
+   * - port buffers
+     - 0
+     - 226
+     - 0
+     - 193
+   * - repair buffers
+     - 0
+     - 4,489
+     - 0
+     - 4,407
+   * - hold buffers
+     - 0
+     - 1,858
+     - 0
+     - 200
+   * - clock tree buffers
+     - 0
+     - 1,645
+     - 0
+     - 485
+   * - clock tree dummy loads
+     - 0
+     - 482
+     - 0
+     - 79
+   * - clock gates
+     - 3
+     - 3
+     - 0
+     - 0
+   * - scan-enable tree
+     - 0
+     - 1,171
+     - 0
+     - 585
+   * - scan port buffers
+     - 0
+     - 7
+     - 0
+     - 7
+   * - antenna diodes
+     - 0
+     - 47
+     - 0
+     - 1,036
+   * - tie cells
+     - 20
+     - 5,576
+     - 11
+     - 1,755
+   * - all
+     - 49,093
+     - 61,371
+     - 17,028
+     - 24,681
+
+Between synthesis and placement the partition grows by 12,278 cells. Its
+logic is carried through unchanged. Every flop becomes its scan twin, except
+``write_overflow_event`` of ``u_ve_store``, whose output ``lane_partition``
+leaves open and which is not in the placed design. The growth comes from the
+cells that the flow adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - cells
+     - cause
+   * - tie cells
+     - +5,556
+     - Synthesis ties pins to 20 shared tie cells, and the tie repair of the
+       floorplan gives every tied pin a cell of its own. The kit's scan flop
+       always has a reset input, so each of the 4,878 flops without a reset
+       holds a tie cell on it, and 696 more hold constant SRAM inputs.
+   * - clock tree
+     - +2,127
+     - 1,645 buffers, of which 36 are delay buffers that balance the tree,
+       and 482 dummy loads.
+   * - hold repair
+     - +1,858
+     - Hold is repaired with 0.15 ns to spare. 743 of these buffers drive only
+       a flop's scan input and 97 an SRAM input.
+   * - scan
+     - +1,178
+     - The scan-enable tree of fanout 8 (1,171 buffers) and 7 scan port
+       buffers.
+   * - buffering
+     - +1,513
+     - The floorplan removes the 3,201 buffers and one delay cell of
+       synthesis. Repair then adds 4,489 buffers, 4,287 of them during
+       placement, and 226 port buffers (118 inputs, 108 outputs).
+   * - antenna diodes
+     - +47
+     - Antenna repair after detailed routing.
+   * - flops
+     - -1
+     - The unloaded register above.
+
+Ties, the clock tree and hold repair are thus more than three quarters of the
+growth. The buffers of repair and the port buffers (37,003 um2) take less
+area than the synthesis buffers that they replace (39,238 um2). The top grows
+by 7,653 cells from the same sources, except that its repair adds 4,407
+buffers (2,752 wire and 1,501 fanout buffers) against the 1,083 of synthesis,
+and that it holds 1,036 antenna diodes, 940 of them where nets cross a
+partition's edge.

@@ -16,6 +16,8 @@ module atrato_tb;
   localparam int OVERRUN_BIT = 24;
   localparam longint WALK_CYCLES = (CHANNELS == 3) ? 100 : 68;
   localparam longint DRAIN_CYCLES = 10 * WALK_CYCLES;
+  localparam int OFFSET_PPM = 5000;
+  localparam int SKEW_GROUPS = 16;
 
   // case data
   string test_name = "workload";
@@ -141,6 +143,13 @@ module atrato_tb;
 
   int errors = 0;
   int error_prints = 0;
+
+  // phase of the run, also read by tb/partition_monitor.sv
+  localparam int PHASE_SETUP = 0;
+  localparam int PHASE_STREAM = 1;
+  localparam int PHASE_LIMITS = 2;
+  localparam int PHASE_DONE = 3;
+  int bench_phase = PHASE_SETUP;
 
   function automatic void fail(input string text);
     errors++;
@@ -443,6 +452,7 @@ module atrato_tb;
   longint worst_cycles = 0;
   int cadence_checked = 0;
   bit stream_running = 0;
+  int participation_reads = 0;
 
   longint stall_cycle = -100000;
   logic previous_valid = 0;
@@ -703,6 +713,8 @@ module atrato_tb;
           automatic int current = started_epoch;
           if (index == epoch_first[current])
             check_start(current);
+          if (test_name == "skew")
+            check_participation(index);
           perform_events(index);
           if (test_name == "reset_reg")
             register_reset_step(index);
@@ -710,6 +722,88 @@ module atrato_tb;
       join_none
     end
   end
+
+  task automatic check_participation(input int index);
+    logic [31:0] value;
+    host.read(12'h002, value);
+    participation_reads++;
+    if (value[9:6] != 4'hF)
+      fail($sformatf("output %0d: STATUS 0x%08h, lanes 0x%01h participated, expected all four",
+                     index, value, value[9:6]));
+  endtask
+
+  // Lane clock offsets from the mean period of each lane clock so far, and
+  // lane skew from the launch of each start of frame that all four lanes sent
+  task automatic check_offsets();
+    realtime mean_ns [0:3];
+    real ppm [0:3];
+    real lowest_ppm;
+    real highest_ppm;
+    realtime skew_ns;
+    realtime least_skew_ns;
+    realtime most_skew_ns;
+    realtime earliest;
+    realtime latest;
+    realtime launch;
+    int frames;
+    int wide_frames;
+    mean_ns[0] = (lane0.edge_time - lane0.first_edge_ns) / (lane0.edge_count - 1);
+    mean_ns[1] = (lane1.edge_time - lane1.first_edge_ns) / (lane1.edge_count - 1);
+    mean_ns[2] = (lane2.edge_time - lane2.first_edge_ns) / (lane2.edge_count - 1);
+    mean_ns[3] = (lane3.edge_time - lane3.first_edge_ns) / (lane3.edge_count - 1);
+    lowest_ppm = 1.0e9;
+    highest_ppm = -1.0e9;
+    for (int n = 0; n < 4; n++) begin
+      ppm[n] = (GROUP_NS / mean_ns[n] - 1.0) * 1.0e6;
+      if (ppm[n] < lowest_ppm)
+        lowest_ppm = ppm[n];
+      if (ppm[n] > highest_ppm)
+        highest_ppm = ppm[n];
+    end
+    $display("lane clock offsets %0.0f %0.0f %0.0f %0.0f ppm, mean periods %0.4f %0.4f %0.4f %0.4f ns",
+             ppm[0], ppm[1], ppm[2], ppm[3], mean_ns[0], mean_ns[1], mean_ns[2], mean_ns[3]);
+    if (highest_ppm < OFFSET_PPM || lowest_ppm > -OFFSET_PPM)
+      fail($sformatf("lane clock offsets span %0.0f to %0.0f ppm, short of +/-%0d ppm",
+                     lowest_ppm, highest_ppm, OFFSET_PPM));
+
+    frames = 0;
+    wide_frames = 0;
+    least_skew_ns = 1.0e9;
+    most_skew_ns = 0.0;
+    for (int row = 0; row < frame_count; row++) begin
+      if (lane0.launched[row] == 0.0 || lane1.launched[row] == 0.0 ||
+          lane2.launched[row] == 0.0 || lane3.launched[row] == 0.0)
+        continue;
+      earliest = lane0.launched[row];
+      latest = lane0.launched[row];
+      for (int n = 1; n < 4; n++) begin
+        case (n)
+          1: launch = lane1.launched[row];
+          2: launch = lane2.launched[row];
+          default: launch = lane3.launched[row];
+        endcase
+        if (launch < earliest)
+          earliest = launch;
+        if (launch > latest)
+          latest = launch;
+      end
+      skew_ns = latest - earliest;
+      frames++;
+      if (skew_ns >= SKEW_GROUPS * GROUP_NS)
+        wide_frames++;
+      if (skew_ns < least_skew_ns)
+        least_skew_ns = skew_ns;
+      if (skew_ns > most_skew_ns)
+        most_skew_ns = skew_ns;
+    end
+    $display("lane skew over %0d frames %0.1f to %0.1f ns (%0.2f to %0.2f code groups), %0d frames at %0d or more",
+             frames, least_skew_ns, most_skew_ns, least_skew_ns / GROUP_NS, most_skew_ns / GROUP_NS,
+             wide_frames, SKEW_GROUPS);
+    if (frames == 0 || most_skew_ns < SKEW_GROUPS * GROUP_NS)
+      fail($sformatf("lane skew reached %0.1f ns, short of %0d code groups", most_skew_ns, SKEW_GROUPS));
+    if (participation_reads != epoch_outputs[0])
+      fail($sformatf("participation read in %0d outputs of %0d", participation_reads, epoch_outputs[0]));
+  endtask
 
   task automatic check_start(input int current);
     logic [31:0] value;
@@ -1225,6 +1319,7 @@ module atrato_tb;
     check_reset_values(1, "after reset");
     perform_registers($realtime);
     stream_running = 1;
+    bench_phase = PHASE_STREAM;
 
     setup_lanes();
     end_time = lane0.time_base + (frame_count + 1) * FRAME_NS + 20 * GROUP_NS;
@@ -1243,8 +1338,13 @@ module atrato_tb;
       #1000.0;
     #2000.0;
     final_checks();
-    if (test_name == "skew")
+    if (test_name == "skew") begin
+      check_offsets();
+      bench_phase = PHASE_LIMITS;
       buffer_limits();
+    end
+    bench_phase = PHASE_DONE;
+    #1;
     errors += host.errors;
     if (errors == 0)
       $display("BENCH PASS");

@@ -21,6 +21,9 @@ module lane_driver (
   localparam int MAX_FRAMES = 1024;
 
   logic [535:0] frames [0:MAX_FRAMES-1];
+
+  // launch time of each start of frame, 0 for a frame not sent
+  realtime launched [0:MAX_FRAMES-1];
   int frame_count = 0;
   bit enabled = 0;
   bit dead = 0;
@@ -50,6 +53,8 @@ module lane_driver (
   int relock_count = -1;
   realtime edge_time = -1.0;
   realtime period_ns = 0.0;
+  realtime first_edge_ns = -1.0;
+  int edge_count = 0;
 
   // the start of frame of a fault 9 frame has been sent to an unlocked lane
   event relock_missed;
@@ -63,8 +68,10 @@ module lane_driver (
   bit reset_request = 0;
 
   task automatic load(input string path, input int count);
-    for (int i = 0; i < MAX_FRAMES; i++)
+    for (int i = 0; i < MAX_FRAMES; i++) begin
       frames[i] = '0;
+      launched[i] = 0.0;
+    end
     $readmemh(path, frames, 0, count - 1);
     frame_count = count;
   endtask
@@ -257,6 +264,8 @@ module lane_driver (
         in_frame = 0;
       if (frame_fault == FAULT_DEAD)
         dead = 1;
+      if (in_frame)
+        launched[row] = $realtime;
       row++;
       if (dead)
         return 10'h000;
@@ -299,7 +308,10 @@ module lane_driver (
       @(posedge clk_rx);
       if (edge_time >= 0.0)
         period_ns = $realtime - edge_time;
+      else
+        first_edge_ns = $realtime;
       edge_time = $realtime;
+      edge_count++;
       #(launch_ns);
       if (relock_count > 0) begin
         relock_count--;

@@ -70,9 +70,12 @@ as well; it is the project's sign-off and is not part of this repository.
 | `make place-lane_partition`, `make place-atrato_bf` | synthesis, floorplan and placement of a level |
 | `make final-lane_partition`, `make final-atrato_bf` | a level through clock tree, routing, ECO and GDS |
 | `make signoff` | both levels from the checkout to GDS, each level's whole `signoff run`, then the own checks |
-| `make views` | the hand-off views of each level in `build/views/` |
+| `make views` | the hand-off views of each level in `build/views/`, each read back once (`make views-check`) |
+| `make pin-order` | the notch and south-edge pin tables of the top, from its final database |
+| `make bench-netlist TEST=skew LEVEL=atrato_bf` | one bench run on the final netlists (about 50 minutes) |
 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` | scan shift simulation of every chain on the final netlist |
 | `make flat-timing`, `make clock-trees`, `make gray-table`, `make utilization` | the own checks across the hierarchy, on sign-off's parasitics |
+| `make notch-check`, `make cell-classes` | no shape of the block in the notch of the top's GDS; placed cells of each level by class |
 
 `build/` holds every result and can be deleted at any time.
 
