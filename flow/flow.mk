@@ -188,7 +188,6 @@ atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl $
 atrato_bf_FINAL_EXTRA = $(FLOW_DIR)/atrato_bf/pre_final_report.tcl $(FLOW_DIR)/atrato_bf/notch_fill.tcl $(BUILD_DIR)/lane_partition/final.gds
 # settings of the final step alone, so that the earlier steps stand
 atrato_bf_FINAL_VARS = $(space)PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_DIR)/atrato_bf/pre_final_report.tcl) \
-  POST_DENSITY_FILL_TCL=$(abspath $(FLOW_DIR)/atrato_bf/notch_fill.tcl) \
   ADDITIONAL_GDS=$(BUILD_DIR)/lane_partition/final.gds
 atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl \
   $(FLOW_DIR)/atrato_bf/partition_clocks.tcl

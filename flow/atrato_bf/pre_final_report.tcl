@@ -6,3 +6,7 @@ proc odb::dbObstruction_destroy {obstruction} {
     ::odb_obstruction_destroy $obstruction
   }
 }
+
+# The density fill step writes its database before its own hooks run, so
+# the notch's fill is removed here, ahead of the final database and DEF.
+source $::env(BLOCK_DIR)/notch_fill.tcl
