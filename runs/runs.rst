@@ -283,6 +283,24 @@ exclude the SRAM macros.
      - 1,263
      -
      -
+   * - 31
+     - both levels, ``make signoff`` from a clean checkout of ``58a52a7``
+     - whole sign-off run of each level, own checks
+     - partition +0.052, top see the record
+     -
+     - partition +0.070, top -0.228 (shift, lane ports)
+     - 0
+     - 0
+     - partition 61,371 placed cells, top see the record
+   * - 32
+     - ``atrato_bf``, run 31's design with the notch's fill removed ahead of the final database
+     - GDS, notch check
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 30).
+:doc:`routing` (runs 8 to 30), :doc:`signoff_record` (runs 31 and 32).

@@ -1,0 +1,116 @@
+Sign-off record
+===============
+
+Run 31
+------
+
+``make signoff`` ran on a clean clone of commit ``58a52a7`` with an empty
+``build/``, from 23:36 UTC, at eight threads a stage. It built both levels to
+GDS, ran each level's whole ``signoff run`` (the partition's while the top was
+built) and then the own checks. The top's sign-off ended at 02:50 UTC, about
+3 h 15 min after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS, 29 checks passed
+     - setup +0.052 ns, hold +0.070 ns, 61,371 placed cells, 54.5%
+       utilization, core tree 2.35 ns mean arrival and 0.418 ns skew, IR drop
+       0.09%, 61.6 mW, DRC and LVS clean; the figures of run 16 to the digit
+   * - ``atrato_bf``
+     - SIGNOFF FAIL: 27 passed, failed ``record``, open ``slack`` and
+       ``electrical``
+     - setup +0.248 ns (func, slow), hold +0.092 ns in func at the fast
+       corner and -0.228 ns in shift at the lane ports, 24,731 placed cells,
+       276 mW, IR drop 0.21%, top tree 3.78 ns mean arrival, 0.226 ns skew,
+       71 ps slew, DRC, LVS, antennas and routing clean
+
+The top's only failed check is ``record``: ``runs/signoff.csv`` still held
+run 25's figures, and run 31's setup slack (+0.248 ns) and excepted
+endpoints (362) lie outside its tolerance of them (+0.436 ns, 366).
+``runs/signoff.csv`` now holds run 31's figures, taken from its
+``report.json``. The whole sign-off was not run again with them, so the
+verdict that rests on them, OPEN on the two pending rows, is not shown by a
+run.
+
+::
+
+   SIGNOFF PASS lane_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL atrato_bf (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: lock, frozen, rebuilt, faults
+          fail excepted_endpoints: 362, recorded as 366 (within 0.02)
+          fail setup_slack_ns: 0.2479, recorded as 0.43571 (within 0.149)
+
+Setup at the top fell from +0.436 to +0.248 ns against run 25. The flow now
+repairs again after it takes out rebuffer chains: after the tree 77 chained
+buffers were removed and the repair that followed left 5, and after global
+routing 36 were removed and the repair left none, with the estimate at
+0.00 ns (run 25 removed none there and read -0.16 ns). The output hold
+margin for flat timing added hold buffers on the beam stream and the top's
+chain outputs. Which of the two cost the 0.19 ns was not separated.
+
+Own checks
+----------
+
+The own checks ran on sign-off's netlists and parasitics of run 31. Flat
+timing's fast-corner hold, which missed by 0.032 ns in run 25, now meets
+(+0.070 ns at ``clk_core`` in func).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - ``make scan-sim-lane_partition``, ``make scan-sim-atrato_bf``
+     - PASS
+     - 7,510 and 32,336 flops on 4 and 20 chains
+   * - ``make flat-timing``
+     - PASS in func at both corners and in shift at the slow corner; shift
+       at the fast corner had not finished when this record was written
+     - func: setup +0.049 ns (slow), hold +0.070 ns (fast) at ``clk_core``
+   * - ``make clock-trees``
+     - FAIL at the slow corner
+     - core block-wide skew 0.899 ns (3.840 to 4.739 ns) against 0.8 ns
+   * - ``make gray-table``
+     - PASS in the partition at both corners and flat at the slow corner;
+       flat at the fast corner had not finished when this record was written
+     - spread and delay within 2.5 and 5.0 ns
+   * - ``make utilization``
+     - PASS
+     -
+   * - ``make notch-check``
+     - FAIL
+     - 1,929,389 fill shapes in the notch (see run 32)
+   * - ``make xcheck``
+     - PASS
+     - 42,492 checks
+
+The own checks ran after the top's sign-off, the later ones started by hand
+beside ``make signoff``'s own sequence so that the record could be closed
+within the session; each ran on the same build.
+
+Run 32
+------
+
+The notch check of run 31 found the fill still in the notch: the density
+fill step writes its database before its own hooks run, so the removal in
+its POST hook reached neither the DEF nor the GDS. Commit ``147da98``
+moves it into the final report's PRE hook. Rerun on a working copy of run
+31's design (the same commit's flow and inputs, built in the project's own
+``build/``), the final step removed 1,929,389 fill shapes and the notch
+check passed:
+
+::
+
+   notch fill: 1929389 fill shapes removed from the notch, 295839 kept
+   no shape on any layer lies inside the notch
+   PASS
+
+The kit's DRC on that GDS was started and stopped unfinished after 38
+minutes, to keep memory free for run 31's own DRC, so whether the empty
+notch changes any density result is not known. No whole sign-off ran on
+run 32.

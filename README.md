@@ -11,18 +11,19 @@ valid/ready. Configuration comes through a four-phase register port.
 
 ![atrato_bf routed](runs/atrato_bf_routed.png)
 
-The block is **not signed off**. `lane_partition` signs off: its whole
-sign-off run gives SIGNOFF PASS (run 16). `atrato_bf` is routed to GDS with
-no DRC or LVS error and meets setup at every mode and corner (run 25). Its
-whole sign-off run is OPEN (28 checks pass) on two rows of
-`signoff/pending`: shift-mode hold at the lane ports (-0.228 ns), a
-`tool:` row, because the port budget's mean clock arrival leaves out the
-partitions' registers, with flat timing standing in (+0.27 ns); and the 44
-lane ports that reach their partition without a buffer of the top's. Flat
-timing misses fast-corner hold by 0.032 ns at one scan output, and the core
-tree's block-wide skew is 0.889 ns against 0.8 ns. The figures below come
-from the runs recorded in `runs/` (sign-off figures in `runs/signoff.csv`),
-on the commit that changed this table.
+The block is **not signed off**. The figures below come from run 31, one
+`make signoff` from a clean checkout of commit `58a52a7` (record in
+`runs/signoff_record.rst`, sign-off figures in `runs/signoff.csv`), except
+where a row names another run. `lane_partition` signs off: SIGNOFF PASS.
+`atrato_bf` is routed to GDS with no DRC, LVS, antenna or routing error and
+meets setup at every mode and corner (+0.248 ns). Its sign-off run gave
+SIGNOFF FAIL on one check, `record`, because `runs/signoff.csv` still held
+run 25's figures; they now hold run 31's, and what remains are the two open
+rows of `signoff/pending`: shift-mode hold at the lane ports (-0.228 ns) and
+the 44 lane ports without a buffer of the top's, whose fix (runs 28 and 29)
+overflowed global routing and was not kept. The core tree's block-wide skew
+stays open with three attempts recorded (runs 25 to 27 and 30). The picture
+is run 25's routed top, whose floorplan run 31 shares.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,24 +37,33 @@ on the commit that changed this table.
 | scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass (run 16); block: 32,336 flops on 20 chains pass on the final netlists of runs 16 and 25 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
 | cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off run 16 |
 | cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
-| cells in all, about 86,000 | 86,000 | 270,165 placed (4 x 61,371 in the partitions, 24,681 in the top; open) | sign-off runs 16 and 25 |
+| cells in all, about 86,000 | 86,000 | 270,215 placed (4 x 61,371 in the partitions, 24,731 in the top; open) | run 31 |
 | partition utilization | 53% | 54.5% | partition sign-off run |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off run 16 |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off, runs 16 and 31 |
 | `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off run |
 | `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off run |
 | `lane_partition` power | | 61.6 mW in the workload | partition sign-off run |
-| `atrato_bf` setup / hold, all corners and modes | 0 | +0.436 ns / -0.228 ns in shift at the lane ports (open, `tool:` row), +0.099 ns in func | top sign-off run 25 |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.79 ns mean arrival, skew 0.22 ns, slew 77 ps | top sign-off run 25 |
-| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off run 25 |
-| `atrato_bf` power | | 276 mW with the four partitions | top sign-off run 25 |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners (runs 16 and 25) | `make gray-table` |
-| flat timing across both levels | 0 | setup met at both corners (+0.049 ns, +0.553 ns across the boundary); hold at the fast corner -0.032 ns at `scan_out[19]` (open) | `make flat-timing`, run 25 |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.733 ns, skew 0.478 ns in each partition, 0.228 ns in the top, 0.889 ns block-wide (open), slow corner | `make clock-trees`, run 25 |
+| `atrato_bf` setup / hold, all corners and modes | 0 | +0.248 ns / -0.228 ns in shift at the lane ports (open), +0.092 ns in func | top sign-off, run 31 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, skew 0.23 ns, slew 71 ps | top sign-off, run 31 |
+| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off, run 31 |
+| `atrato_bf` power | | 276 mW with the four partitions | top sign-off, run 31 |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition at both corners and flat at the slow corner (run 31; flat fast not finished) | `make gray-table` |
+| flat timing across both levels | 0 | met in func at both corners (setup +0.049 ns, hold +0.070 ns at the fast corner) and in shift at the slow corner (shift fast not finished) | `make flat-timing`, run 31 |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.739 ns, 0.899 ns block-wide (open, three attempts), slow corner | `make clock-trees`, run 31 |
+| notch keep-out | no shape of the block in the notch | run 31 FAIL (fill), run 32 PASS after the fix | `make notch-check` |
 
 Open items and their reasons are listed in `signoff/pending`,
-`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8 to I12). `BEAM_CHANNELS` is 1,
+`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8 to I15). `BEAM_CHANNELS` is 1,
 the legal value nearest the planned cell count (runs/size.rst). The RTL is
 frozen at commit `2b51195` (`doc/plan.rst`).
+
+## Release
+
+Release 1.0 has not been made. `signoff run --release` admits no open item,
+and the top has two (`signoff/pending`), so it was not run. The hand-off
+views (`make views`), the pin order tables and the integration notes
+(`doc/integration.rst`) are written from the best routed databases, which
+are those of run 31.
 
 ## Using it
 
