@@ -69,15 +69,13 @@ timing's fast-corner hold, which missed by 0.032 ns in run 25, now meets
      - PASS
      - 7,510 and 32,336 flops on 4 and 20 chains
    * - ``make flat-timing``
-     - PASS in func at both corners and in shift at the slow corner; shift
-       at the fast corner had not finished when this record was written
+     - PASS in func and in shift, at both corners
      - func: setup +0.049 ns (slow), hold +0.070 ns (fast) at ``clk_core``
    * - ``make clock-trees``
      - FAIL at the slow corner
      - core block-wide skew 0.899 ns (3.840 to 4.739 ns) against 0.8 ns
    * - ``make gray-table``
-     - PASS in the partition at both corners and flat at the slow corner;
-       flat at the fast corner had not finished when this record was written
+     - PASS in the partition and flat, at both corners
      - spread and delay within 2.5 and 5.0 ns
    * - ``make utilization``
      - PASS

@@ -47,8 +47,8 @@ is run 25's routed top, whose floorplan run 31 shares.
 | top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, skew 0.23 ns, slew 71 ps | top sign-off, run 31 |
 | `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off, run 31 |
 | `atrato_bf` power | | 276 mW with the four partitions | top sign-off, run 31 |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition at both corners and flat at the slow corner (run 31; flat fast not finished) | `make gray-table` |
-| flat timing across both levels | 0 | met in func at both corners (setup +0.049 ns, hold +0.070 ns at the fast corner) and in shift at the slow corner (shift fast not finished) | `make flat-timing`, run 31 |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition and flat at both corners (run 31) | `make gray-table` |
+| flat timing across both levels | 0 | met in func at both corners (setup +0.049 ns, hold +0.070 ns at the fast corner) and in shift at both corners | `make flat-timing`, run 31 |
 | core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.739 ns, 0.899 ns block-wide (open, three attempts), slow corner | `make clock-trees`, run 31 |
 | notch keep-out | no shape of the block in the notch | run 31 FAIL (fill), run 32 PASS after the fix | `make notch-check` |
 
