@@ -101,7 +101,7 @@ eco-$(1): route-$(1)
 	    cp $$($(1)_BUILD)/routed.odb $$($(1)_RESULTS)/5_route.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \
 	    rm -f $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_eco_before.spef; \
-	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run; \
+	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run;$$($(1)_CLOCK_ECO) \
 	    $$($(1)_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$$($(1)_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco run; \
 	    cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_BUILD)/eco.odb'
 
@@ -184,12 +184,17 @@ atrato_bf_SNAPSHOT_LEFS = $(PARTITION_VIEWS)/lane_partition.lef
 atrato_bf_SLOW_VIEWS = $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_PLACE_EXTRA = $(FLOW_DIR)/atrato_bf/pre_detail_place.tcl
 atrato_bf_ECO_TCL = $(FLOW_DIR)/atrato_bf/eco.tcl
-atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl $(FLOW_DIR)/atrato_bf/eco_sizing.tcl
+atrato_bf_ECO_EXTRA = $(atrato_bf_ECO_TCL) $(FLOW_DIR)/atrato_bf/port_nets.tcl $(FLOW_DIR)/atrato_bf/eco_sizing.tcl \
+  $(FLOW_DIR)/atrato_bf/clock_eco_stage.tcl $(FLOW_DIR)/atrato_bf/clock_eco.tcl
+# the partition clock pins balanced on the routed wires, and extracted again
+atrato_bf_CLOCK_ECO = $(atrato_bf_ORFS_BACKEND) BACKEND_STEPS="cts route" RUN_SCRIPT=$(FLOW_DIR)/atrato_bf/clock_eco_stage.tcl \
+  RUN_LOG_NAME_STEM=5_4_clock_eco run; $(atrato_bf_ORFS_BACKEND) BACKEND_STEPS="cts route" \
+  RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after_clock run;
 atrato_bf_FINAL_EXTRA = $(FLOW_DIR)/atrato_bf/pre_final_report.tcl $(FLOW_DIR)/atrato_bf/notch_fill.tcl $(BUILD_DIR)/lane_partition/final.gds
 # settings of the final step alone, so that the earlier steps stand
 atrato_bf_FINAL_VARS = $(space)PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_DIR)/atrato_bf/pre_final_report.tcl) \
   ADDITIONAL_GDS=$(BUILD_DIR)/lane_partition/final.gds
-atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl \
+atrato_bf_CTS_TCL = $(FLOW_DIR)/atrato_bf/post_cts.tcl $(FLOW_DIR)/atrato_bf/notch_buffers.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl \
   $(FLOW_DIR)/atrato_bf/partition_clocks.tcl
 atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/partition_diodes.tcl \
   $(FLOW_DIR)/atrato_bf/post_route.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl

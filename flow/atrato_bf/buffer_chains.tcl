@@ -3,6 +3,10 @@
 # u_gain/total[5] (4.6 ns), which then failed setup by 1.0 ns. Runs of four
 # or more such buffers, each driving only the next, are taken out again.
 proc ::rebuffer_chains {} {
+  return [concat {*}[::rebuffer_chain_lists]]
+}
+
+proc ::rebuffer_chain_lists {} {
   set block [ord::get_db_block]
   set next [dict create]
   set has_previous [dict create]
@@ -41,7 +45,7 @@ proc ::rebuffer_chains {} {
       lappend chain $name
     }
     if {[llength $chain] >= 4} {
-      lappend doomed {*}$chain
+      lappend doomed $chain
     }
   }
   return $doomed
@@ -50,6 +54,22 @@ proc ::rebuffer_chains {} {
 proc ::remove_rebuffer_chains {} {
   set doomed [::rebuffer_chains]
   puts "buffer chains: [llength $doomed] chained rebuffers removed"
+  if {[llength $doomed]} {
+    remove_buffers {*}$doomed
+  }
+  return [llength $doomed]
+}
+
+# After global routing a chain can stand between a critical net and its
+# side load, whose removal put that load back on the critical net (-2.8 ns
+# in run 36). There each chain keeps its first buffer, which still isolates
+# the load.
+proc ::collapse_rebuffer_chains {} {
+  set doomed {}
+  foreach chain [::rebuffer_chain_lists] {
+    lappend doomed {*}[lrange $chain 1 end]
+  }
+  puts "buffer chains: [llength $doomed] chained rebuffers removed, the first of each chain kept"
   if {[llength $doomed]} {
     remove_buffers {*}$doomed
   }

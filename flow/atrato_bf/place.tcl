@@ -1,6 +1,7 @@
 # Lane code groups, lane clocks and lane resets run straight from the notch
-# pins to their partitions, so that each clock keeps beside its data. They
-# get no port buffer, and the margins they cross hold no rows for one.
+# pins to their partitions, so that each clock keeps beside its data. The
+# code groups and resets get their port buffers once the tree is built
+# (post_cts.tcl); until then repair keeps off these nets.
 set_dont_touch [get_nets {rx*_code* clk_rx* rst_rx*_n}]
 
 
@@ -24,9 +25,10 @@ foreach blockage [$block getBlockages] {
 }
 puts "corner region: soft blockages above [ord::dbu_to_microns [$upper yMin]] um and east of [ord::dbu_to_microns [$upper xMax]] um"
 
-# The notch and the thin margins hold no rows. Soft blockages let repair
-# buffers drift there in global placement, out of the legalizer's reach, so
-# those areas are blocked outright.
+# The notch and the thin margins hold no rows but those of the lane ports'
+# buffers. Soft blockages let repair buffers drift there in global
+# placement, out of the legalizer's reach, so those areas are blocked
+# outright until the buffers are placed.
 set die [$block getDieArea]
 set lane0 [[$block findInst u_lane0] getBBox]
 set lane2 [[$block findInst u_lane2] getBBox]

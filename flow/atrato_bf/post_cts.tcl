@@ -1,3 +1,14 @@
+# The lane ports' buffers go beside their notch pins once the tree is built,
+# and the margin windows around them open for the repair below. The scan
+# ports' pin buffers of the lane chains, whose partition pins lie beside the
+# lane pins, are then legalized already where the block without the windows
+# put them: beside the windows, their long nets took repeaters straight
+# across the partitions, which no row could hold.
+source $::env(BLOCK_DIR)/notch_buffers.tcl
+::notch::margin_rows
+::notch::buffer_ports
+::notch::open_windows
+
 source $::env(BLOCK_DIR)/partition_clocks.tcl
 ::balance_partition_clocks
 source $::env(COMMON_DIR)/post_cts.tcl

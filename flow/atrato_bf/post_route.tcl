@@ -1,9 +1,10 @@
-# Chains left by the repair after global routing are taken out and the
-# repair runs once more, so that the stage always ends on a repair.
+# Chains left by the repair after global routing are cut to their first
+# buffer and the repair runs once more, so that the stage always ends on a
+# repair.
 source $::env(BLOCK_DIR)/buffer_chains.tcl
 
 global_route -start_incremental
-set removed [::remove_rebuffer_chains]
+set removed [::collapse_rebuffer_chains]
 if {$removed} {
   detailed_placement
 }

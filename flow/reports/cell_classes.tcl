@@ -33,7 +33,7 @@ set classes {
   clock_loads        {^sg13g2_(buf|inv)_}        {^clkload[0-9]+$}
   scan_enable_tree   {^sg13g2_buf_}              {^scan_enable_(root|tree(_[0-9]+)+)$}
   scan_port_buffers  {^sg13g2_buf_}              {^scan_(in|out)_?[0-9]*_buffer$}
-  port_buffers       {^sg13g2_buf_}              {^(input[0-9]+|output[0-9]+|.+_port_buffer|.+_pin_buffer|notch_buffer_.+)$}
+  port_buffers       {^sg13g2_(buf_|dlygate)}    {^(input[0-9]+|output[0-9]+|.+_port_buffer|.+_pin_buffer|notch_buffer_.+)$}
   repair_buffers     {^sg13g2_(buf|inv)_}        {^(place|rebuffer|split|wire|fanout|load_slew|max_cap|max_length)[0-9]+$}
   hold_buffers       {^sg13g2_(buf_|dlygate)}    {^hold[0-9]+$}
   synthesis_buffers  {^sg13g2_buf_}              {^_[0-9]+_$}

@@ -103,6 +103,7 @@ proc bit_path {pin} {
 
 sta::worst_slack_cmd max
 set rows {}
+set bit_rows {}
 set failures {}
 foreach copy $copies {
   set prefix [expr {$copy eq "" ? "" : "$copy/"}]
@@ -125,7 +126,8 @@ foreach copy $copies {
     set arrivals {}
     set delays {}
     set slacks {}
-    dict for {bit pin} $inputs {
+    foreach bit {0 1 2 3 4} {
+      set pin [dict get $inputs $bit]
       # Synthesis merges the top Gray bit with the equal top binary bit, so
       # that bit may start at the binary register. Any other bit that does
       # is encoded in logic after its register, which is a crossing fault.
@@ -170,6 +172,8 @@ foreach copy $copies {
       set entry [format %.3f [tcl::mathfunc::max {*}$loads]]
     }
 
+    lappend bit_rows [list [expr {$copy eq "" ? "-" : $copy}] $bus {*}[lmap arrival $arrivals {format %.3f $arrival}] \
+      [format %.3f $delay]]
     lappend rows [list [expr {$copy eq "" ? "-" : $copy}] $bus $launch $capture $entry \
       [format %.3f [tcl::mathfunc::min {*}$arrivals]] [format %.3f [tcl::mathfunc::max {*}$arrivals]] \
       [format %.3f $spread] [format %.3f $delay] [format %.3f $slack] [expr {$met ? "met" : "missed"}]]
@@ -181,6 +185,12 @@ set columns "%-8s %-6s %-8s %-8s %8s %8s %8s %7s %7s %7s  %s\n"
 append text [format $columns copy bus from to "at pin" "first" "last" spread delay slack result]
 foreach row $rows {
   append text [format $columns {*}$row]
+}
+append text "\nArrival of each bit at its first synchronizer stage\n\n"
+set bit_columns "%-8s %-6s %8s %8s %8s %8s %8s %7s\n"
+append text [format $bit_columns copy bus "bit 0" "bit 1" "bit 2" "bit 3" "bit 4" delay]
+foreach row $bit_rows {
+  append text [format $bit_columns {*}$row]
 }
 append text "\nTimes are in ns. Arrivals are the latest at each bit's first synchronizer\n"
 append text "stage, launched by the pointer register's clock, and the spread is the last\n"

@@ -65,7 +65,7 @@ utilization:
 # The top's GDS holds the partitions' GDS, so the whole block is searched.
 TOP_GDS ?= $(BUILD_DIR)/atrato_bf/final.gds
 
-.PHONY: notch-check cell-classes
+.PHONY: notch-check cell-classes gray-doc
 
 notch-check:
 	@mkdir -p $(REPORT_OUT); status=0; \
@@ -82,6 +82,12 @@ cell-classes:
 	    openroad -no_init -exit $(REPORTS_DIR)/cell_classes.tcl > $$log 2>&1 || status=1; \
 	  printf "%s: " $$db; $(REPORT_RESULT); \
 	done; exit $$status
+
+# the Gray table of a run as a document, from the flat sessions of gray-table
+GRAY_RUN ?= the working build
+GRAY_DOC ?= $(REPORT_OUT)/gray_table.rst
+gray-doc:
+	python3 $(REPORTS_DIR)/gray_doc.py --reports $(REPORT_OUT) --run "$(GRAY_RUN)" --output $(GRAY_DOC)
 
 reports-selftest:
 	$(REPORT_INPUTS) $(REPORTS_DIR)/selftest.sh $(REPORT_OUT)/selftest
