@@ -267,34 +267,42 @@ not yet passing is listed as open in the README status table.
        to integration buffers every port at its edge, and the nets' antenna
        diodes stand up to 1.1 mm away.
      - moderate
-     - Tried in runs 28 and 29: 40 um notch margins with rows, a TopMetal2
-       strap along the south one and a buffer beside every lane port. Open
-       margins drew the clock trunk up the west margin (1.4 ns late at
-       ``u_lane1``), and with the margins blocked until the tree global
-       routing overflowed in the west channel (1,161), so the change was
-       not kept. Open.
-     - sign-off ``electrical`` at the top
+     - Once the tree is built, the top gets three rows along the north
+       margin and three along the south notch margin, with rails drawn to
+       the nearest channel straps, and every lane port a buffer in a window
+       of those rows (or of the channel above ``u_lane1``) beside its pin.
+       Until then the margins hold no rows, so that placement and tree are
+       those of the block without them. Rows made with the grid at the
+       floorplan changed the whole placement (run 34), and windows opened
+       before the tree drew the lane chains' scan pin buffers into them
+       (run 35).
+     - sign-off ``electrical`` at the top (run 37)
    * - I14
      - Shift-mode hold at the lane ports misses by 0.228 ns at the slow
        corner (40 endpoints): the shift budget counts from the lane clock's
        edge at its port, which is the reference given to integration, while
        the partition's registers see the clock after its internal insertion.
      - serious
-     - The port buffers of I13 and hold repair against the shift budget
-       (0.0 ns) in the flow. Not reached while I13 is open.
-     - sign-off ``slack`` in ``shift``
+     - Each code group's port buffer of I13 is a delay cell
+       (``sg13g2_dlygate4sd3_1``, about 0.54 ns at the slow corner), and
+       both of its nets are held against repair, since hold buffers behind
+       it found no row that near the partition pins.
+     - sign-off ``slack`` in ``shift`` (run 37)
    * - I15
      - The core tree's block-wide skew was 0.889 ns against 0.8 ns. The
        partition clock pins were balanced on estimates that read the long
        trunk to ``u_lane0`` slow, and extracted the others arrived 0.25 to
        0.45 ns after it.
      - moderate
-     - Three attempts: balancing on the scaled estimates (run 25), on the
-       platform's wire values (run 26, setup lost) and with the clock nets
-       on Metal4 and Metal5 under those layers' estimates and a
-       double-spaced trunk (runs 27 and 30, setup lost at the tree). The
-       first stands. Open.
-     - ``make clock-trees`` (run 31)
+     - The top's ECO stage balances the four pins again on the flow's
+       extraction of the routed top: it shortens or resizes their buffer
+       chains, and gives ``u_lane0``'s pin, whose slow edge (0.29 ns)
+       delayed the partition's own tree, a buffer of its own. Buffers are
+       taken out by moving their loads in odb, since ``remove_buffers``
+       with an incremental route open stops on GRT-0703 (I20). Earlier
+       attempts: balancing on the platform's wire values (run 26) and clock
+       nets on Metal4 and Metal5 (runs 27 and 30).
+     - ``make clock-trees`` (run 37: 0.561 ns)
    * - I16
      - Flat timing missed fast-corner hold by 0.032 ns at ``scan_out[19]``,
        because its output budget counts from the block-wide mean arrival of
@@ -321,3 +329,24 @@ not yet passing is listed as open in the README status table.
        and ``make notch-check`` (in ``make signoff``) fails on any shape of
        the block inside it.
      - ``make notch-check`` (run 31)
+   * - I19
+     - After global routing, taking out every chain of four or more
+       rebuffers put the side loads that the chains had isolated back on
+       ``u_combiner``'s critical nets (-2.838 ns), and the repair after it
+       stopped at -2.447 ns in run 36, where run 31's had recovered.
+     - serious
+     - At global route each chain keeps its first buffer, which still
+       isolates its load, and the repair runs after it (run 37: -0.165 ns
+       at the end of the stage). The tree stage still removes whole chains.
+     - top-level setup at global route
+   * - I20
+     - ``remove_buffers`` on the routed top, with an incremental global
+       route open, stopped on GRT-0703 ("No segment was found in the
+       routing that connects to the pin position"): it asks the router to
+       merge the routes of the buffer's two nets, and the routes rebuilt
+       from the guides have no segment at the buffer's pin.
+     - minor
+     - The clock ECO moves the loads to the input net in odb, destroys the
+       buffers and their nets, and destroys the wires of every touched net
+       before the incremental route ends.
+     - the top's ECO stage (run 37)

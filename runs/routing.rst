@@ -469,3 +469,90 @@ repair could not mend, and global routing overflowed as in run 29 (1,263).
 Neither run reached extraction, so the change's effect on the block-wide
 skew is not known. Of the three attempts at the skew (runs 25, 26 and 27
 with 30), the first stands.
+
+Runs 34 to 37: the lane ports' buffers and the clock pins on extracted wires
+------------------------------------------------------------------------------
+
+Runs 34 to 37 were built in the working ``build/``, on the partition views of
+run 31, while run 33 (a clean ``make signoff`` of commit ``08ebf63``) ran
+beside them. Each keeps the notch margins at 20 um and the die of run 25.
+
+Run 34 put three rows along the north margin and three along the south notch
+margin at the floorplan, powered by the grid's own rails, and blocked them
+until the tree. Those rows and the grid's TopMetal1 pieces over them changed
+the global placement everywhere: 22,492 of the 22,514 cells stood elsewhere
+than in run 31, setup after the tree read -0.50 ns (run 31: -0.11 ns), and
+global routing ended with two overflows after 30 rounds, at the turn from
+the west channel into the channel above ``u_lane1``. A region adjustment of
+zero on Metal3 and Metal5 at that turn opened gcells over the partitions'
+corners and left 257 overflows, so it was dropped.
+
+Run 35 made the rows after the placement instead, with their rails drawn by
+hand and a copy of the grid's via stack at every crossing with the
+lengthened TopMetal1 straps of the west channel, the channels beside
+``u_lane1`` and ``u_lane2`` and the east margin (6 rows, 8 rails, 10 straps,
+20 stacks; ``check_power_grid`` finds every shape connected). The placement
+was then that of run 31, cell for cell. With the windows opened before the
+tree, the pin buffers of the lane chains' scan ports (``scan_in[0]``,
+``scan_out[0]``, ``scan_in[12]``, ``scan_out[12]``) were legalized in the
+windows beside their partition pins, and the design repair at global route
+put repeaters on their 2.6 mm nets in straight lines across the partitions,
+where no row could hold them (DPL-0036, 9 cells).
+
+Run 36 opened the windows after the tree. The tree stage then gave run 31's
+figures (-0.11 and +0.15 ns, 77 chained rebuffers removed), and global
+routing ended with no overflow after 12 rounds, as in run 31. The repair at
+global route reached -0.227 ns (run 31: -0.092 ns); taking out the 35
+rebuffer chains then put the side loads of ``u_combiner/pair_sum`` back on
+their critical nets (-2.838 ns), and the repair after it stopped at
+-2.447 ns, where run 31's had recovered from -2.529 ns to +0.002 ns. Each
+chain is now cut to its first buffer instead, which keeps the side load
+isolated: run 37 ended the global-route stage at -0.165 ns.
+
+Run 37 went on to GDS. Detailed routing ended with no violation (21 min,
+on a loaded machine). The ECO stage then balanced the partition clock pins
+on the flow's extraction (``flow/atrato_bf/clock_eco.tcl``), before its
+usual repair:
+
+::
+
+   clock_eco: u_lane0/clk_core arrival 1.580 ns, slew 0.299 ns, 0 balancing buffers
+   clock_eco: u_lane1/clk_core arrival 1.833 ns, slew 0.065 ns, 5 balancing buffers
+   clock_eco: u_lane2/clk_core arrival 2.085 ns, slew 0.066 ns, 9 balancing buffers
+   clock_eco: u_lane3/clk_core arrival 2.027 ns, slew 0.066 ns, 7 balancing buffers
+   clock_eco: target 1.710 ns, 1 pins get a slew buffer
+   clock_eco: 11 buffers taken out, resized or added, 43 nets routed again
+
+It took out 8 buffers, resized 2 and put one beside ``u_lane0``'s pin, whose
+slow edge had delayed the partition's own tree, and the incremental route
+ended with no violation in 7 minutes. The buffers are taken out by moving
+their loads in odb: ``remove_buffers`` with an incremental route open stops
+on GRT-0703, because it asks the router to merge the two nets' routes,
+whose guides have no segment at the buffer's pin (case I20). The flow's
+extraction then read +0.65 ns of setup and +0.09 ns of hold, and the
+sizing repair had nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - run 31 (clean)
+     - run 37
+   * - setup after the tree, estimate (ns)
+     - -0.11
+     - -0.11
+   * - global route: overflow, setup estimate (ns)
+     - 0, +0.002
+     - 0, -0.165
+   * - block-wide core skew, slow / fast (ns)
+     - 0.899 / 0.467
+     - 0.561 / 0.338
+   * - sign-off setup / hold, worst over modes and corners (ns)
+     - +0.248 / -0.228
+     - +0.323 / +0.108
+   * - lane ports without a buffer
+     - 44
+     - 0
+   * - placed cells
+     - 24,731
+     - 24,774

@@ -301,6 +301,52 @@ exclude the SRAM macros.
      -
      -
      -
+   * - 33
+     - both levels, ``make signoff`` from a clean checkout of ``08ebf63``
+     - whole sign-off run of each level, own checks
+     - partition +0.052, top +0.248
+     -
+     - partition +0.070, top -0.228 (shift, lane ports)
+     - 0
+     - 0
+     - partition 61,371 placed cells, top 24,731
+   * - 34
+     - ``atrato_bf``, margin rows for the lane port buffers made with the grid at the floorplan
+     - global route, 2 overflows after 30 rounds
+     - -0.50 (after the tree)
+     -
+     - +0.10
+     - 2
+     -
+     - placement changed everywhere against run 31
+   * - 35
+     - ``atrato_bf``, margin rows made after placement, windows opened before the tree
+     - global route, stopped on DPL-0036
+     -
+     -
+     -
+     - 0
+     -
+     - lane chains' scan pin buffers drawn into the windows
+   * - 36
+     - ``atrato_bf``, windows opened after the tree
+     - global route
+     - -2.447 (after chain removal)
+     -
+     - +0.15
+     - 0
+     -
+     - tree stage as run 31
+   * - 37
+     - ``atrato_bf`` of commit ``6bb1daf`` on run 31's partition, chains cut to their first buffer at global route, clock pins balanced on extracted wires
+     - whole sign-off run, own checks
+     - +0.323
+     -
+     - +0.108
+     - 0
+     - see the record
+     - 24,774 placed cells, block-wide core skew 0.561 ns
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
-:doc:`routing` (runs 8 to 30), :doc:`signoff_record` (runs 31 and 32).
+:doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
+and 37), :doc:`gray_table` (run 37).

@@ -112,3 +112,85 @@ The kit's DRC on that GDS was started and stopped unfinished after 38
 minutes, to keep memory free for run 31's own DRC, so whether the empty
 notch changes any density result is not known. No whole sign-off ran on
 run 32.
+
+Run 33
+------
+
+``make signoff`` ran again on a clean clone of commit ``08ebf63``, which
+holds run 31's figures in ``runs/signoff.csv`` and the notch fill removal of
+commit ``147da98``, with an empty ``build/`` at eight threads a stage, from
+03:48 to 08:06 UTC (4 h 18 min). Runs 34 to 37 were built beside it, so the
+machine was loaded throughout, and its own checks were held stopped for
+18.5 minutes (07:36 to 07:55) to keep memory free for run 37's DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS, 29 checks passed
+     - the figures of runs 16 and 31 to the digit
+   * - ``atrato_bf``
+     - SIGNOFF OPEN: 28 passed, open ``slack`` and ``electrical``
+     - the figures of run 31 to the digit: setup +0.248 ns, hold -0.228 ns
+       in shift at the lane ports (-0.168 ns typical, -0.140 ns fast),
+       24,731 placed cells, 276 mW, IR drop 0.21%, DRC, LVS, antennas and
+       routing clean
+
+::
+
+   SIGNOFF PASS lane_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN atrato_bf (not signed off): 28 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's folder, where
+there is nothing to compare; CI compares it. ``record`` passes, so the
+figures of run 31 repeat exactly from a clean checkout.
+
+The own checks all pass but one: scan shift of both levels (7,510 and
+32,336 flops), flat timing in both modes at both corners, the Gray tables,
+utilization, the four-state check (42,492 checks) and the notch check,
+which finds no shape in the notch now that the fill is removed ahead of the
+final database. ``make clock-trees`` misses at the slow corner as in run
+31 (core block-wide skew 0.899 ns, 3.840 to 4.739 ns), so ``make signoff``
+ended with an error.
+
+Run 37
+------
+
+Run 37 is the top of commit ``6bb1daf``, built in the working ``build/`` on
+run 31's partition (runs 34 to 37 are in :doc:`routing`). The partition's
+whole sign-off run in that build gave SIGNOFF PASS (30 checks, ``lock``
+included). The top's whole run, with ``--record`` so that its figures
+would replace run 31's in ``runs/signoff.csv``, was started at 07:12, before
+the partition's run had ended (07:54), and gave:
+
+::
+
+   SIGNOFF FAIL atrato_bf (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+   fail rule/TM2Fil.a1: 13068 of '5.26. TM2Fil.a1 : Max. TopMetal2:filler width is 10.0 um' at (3895.92, 277.73) ...
+   fail rule/TM2Fil.c: 20060 of '5.26. TM2Fil.c : Min. TopMetal2:filler space to TopMetal2 is 3.0 um' at (3895.04, 171.78) ...
+   fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid ...' at (1684.44, 2494.02) ...
+   error inside/lane_partition: nothing shows that this macro is clean
+   fail lane_partition: no run of its own has judged this GDS
+
+``slack`` (setup +0.323 ns, hold +0.108 ns in shift at the fast corner,
++0.352 ns at the slow one) and ``electrical`` (every lane port buffered)
+pass with their pending rows removed. The three failed checks all read the
+partition's own sign-off, which the top's run did not find, and every DRC
+finding quoted lies over a partition (``u_lane2`` and ``u_lane0``), so the
+cause is taken to be the order of the two runs; run 33, whose partition run
+ended first, passed all three on the same partition. That is inferred, not
+shown: the top's run was not repeated. Its power figure (29.4 mW) leaves
+out the partitions for the same reason, so ``runs/signoff.csv`` keeps run
+31's figures, which run 33 repeated.
+
+The own checks ran on sign-off's netlists and parasitics of run 37 and all
+pass: scan shift of the block (32,336 flops on 20 chains), flat timing in
+both modes at both corners (func setup +0.052 ns at the slow corner, hold
++0.070 ns at the fast one), the clock trees (core block-wide skew 0.561 ns
+at the slow corner and 0.338 ns at the fast one), the Gray tables in the
+partition and flat (every bit in :doc:`gray_table`), utilization and the
+notch check. Run 37 is not a clean build: no ``make signoff`` from a clean
+checkout of ``6bb1daf`` has run.

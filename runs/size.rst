@@ -157,6 +157,14 @@ latches, decap or tap cells.
      - 17,028
      - 24,681
 
+Run 37, the top of commit ``6bb1daf``, places 24,774 cells in the top, 93
+more than the rebuild: 44 more port buffers (the lane ports' delay cells and
+reset buffers beside the notch pins), 65 more hold buffers, 7 fewer clock
+tree buffers (the partition clock pins balanced on extracted wires), 17
+fewer antenna diodes and 8 more repair buffers. No buffer that a repair
+left after its need went was removed, since no check tells such buffers
+apart yet.
+
 Between synthesis and placement the partition grows by 12,278 cells. Its
 logic is carried through unchanged. Every flop becomes its scan twin, except
 ``write_overflow_event`` of ``u_ve_store``, whose output ``lane_partition``

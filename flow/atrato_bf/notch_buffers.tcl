@@ -67,7 +67,7 @@ proc ::notch::windows {} {
 # channel beside u_lane1 to the east edge, for lanes 2 and 3 (lane 1's
 # buffers use the channel above u_lane1). They are made here, after the
 # placement, with their rails drawn by hand, since rows made with the grid
-# changed the whole placement (run 33's first attempt). No strap lies over
+# changed the whole placement (run 34). No strap lies over
 # the margins, so each rail runs on to the TopMetal1 straps of the channels
 # and the east margin, which are lengthened up to the last rail, and each
 # crossing gets a copy of the grid's own via stack.
