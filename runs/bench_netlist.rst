@@ -115,6 +115,34 @@ have:
    elastic buffers: drops 0 0 0 0, largest lane side fill 2 2 2 2 of 16, longest gap in a frame 20 21 20 21 cycles of 64 in the run
    elastic buffers: drops 97 95 96 96, frame_unpack underflows 3 3 3 3 at the buffer limits
 
+Run 37's top netlist
+--------------------
+
+The top's flow changed after that build (lane port buffers, rebuffer chains
+cut at global route, the clock ECO), so the ``skew`` run was repeated with
+both netlists on the final netlists of run 37 (the top of commit
+``6bb1daf`` on run 31's partition), copied out of the working build:
+``make bench-netlist TEST=skew LEVEL=atrato_bf BENCH_JOBS=3`` with
+``NETLIST_TOP`` and ``NETLIST_PARTITION`` naming the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - MD5
+   * - top ``final.v``, run 37
+     - ``01c6b74001024aaefc4b33e4958feae9``
+   * - partition ``final.v``, run 37 (that of run 31, and the same as above)
+     - ``3b53543c1d13e9af58566aab166134f4``
+
+The build took 1,251 s and the run 1,987 s, beside a partition build and a
+sign-off run. It printed BENCH PASS and the same lines as above: 10 outputs
+complete, 640 words checked, lane clock offsets 5004, -5005, 2001 and -2999
+ppm, lane skew 16.04 to 16.08 code groups over 43 frames, no overflow or
+underflow event at the partition ports in the run, 2,560 partial beams equal
+to ``partials.hex``, and 97, 95, 96, 96 overflow and 3 underflow events per
+lane at the buffer limits.
+
 Checks on bad inputs
 --------------------
 

@@ -346,7 +346,16 @@ exclude the SRAM macros.
      - 0
      - see the record
      - 24,774 placed cells, block-wide core skew 0.561 ns
+   * - 38
+     - ``atrato_bf`` of run 37, whole sign-off run after the partition's
+     - SIGNOFF PASS, 30 checks
+     - +0.323
+     -
+     - +0.108
+     - 0
+     - clean
+     - 275.9 mW with the partitions; figures recorded in ``runs/signoff.csv``
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37), :doc:`gray_table` (run 37).
+and 37 to 39), :doc:`gray_table` (run 37).

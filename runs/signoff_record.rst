@@ -194,3 +194,24 @@ at the slow corner and 0.338 ns at the fast one), the Gray tables in the
 partition and flat (every bit in :doc:`gray_table`), utilization and the
 notch check. Run 37 is not a clean build: no ``make signoff`` from a clean
 checkout of ``6bb1daf`` has run.
+
+Run 38
+------
+
+Run 38 is the top's whole sign-off run again, with ``--record``, on run
+37's database in the working ``build/``, once the partition's own run in
+that build (SIGNOFF PASS, 30 checks) had ended. It ran from 10:24 to 11:03
+UTC, beside the partition's build of run 39, and gave:
+
+::
+
+   SIGNOFF PASS atrato_bf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``drc``, ``lvs`` and ``levels`` pass on the same GDS on which run 37's top
+run failed them, which shows that run 37's failures came from the order of
+the two runs. The figures: setup +0.323 ns (func, slow corner), hold
++0.108 ns (shift, fast corner), 24,774 placed cells, 275.9 mW with the four
+partitions, IR drop 0.21%, core clock 3.784 ns mean arrival, skew 0.229 ns,
+slew 74 ps, DRC, LVS, antennas and routing clean. They replace run 31's in
+``runs/signoff.csv`` (commit ``f6db6c0``), so that a clean build is
+compared with them. Run 38 is not a clean build.
