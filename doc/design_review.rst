@@ -276,7 +276,7 @@ not yet passing is listed as open in the README status table.
        floorplan changed the whole placement (run 34), and windows opened
        before the tree drew the lane chains' scan pin buffers into them
        (run 35).
-     - sign-off ``electrical`` at the top (run 37)
+     - sign-off ``electrical`` at the top (runs 37 and 39)
    * - I14
      - Shift-mode hold at the lane ports misses by 0.228 ns at the slow
        corner (40 endpoints): the shift budget counts from the lane clock's
@@ -287,7 +287,8 @@ not yet passing is listed as open in the README status table.
        (``sg13g2_dlygate4sd3_1``, about 0.54 ns at the slow corner), and
        both of its nets are held against repair, since hold buffers behind
        it found no row that near the partition pins.
-     - sign-off ``slack`` in ``shift`` (run 37)
+     - sign-off ``slack`` in ``shift`` (runs 37 and 39: +0.352 ns at the
+       slow corner, +0.108 ns at the fast one)
    * - I15
      - The core tree's block-wide skew was 0.889 ns against 0.8 ns. The
        partition clock pins were balanced on estimates that read the long
@@ -336,8 +337,8 @@ not yet passing is listed as open in the README status table.
        stopped at -2.447 ns in run 36, where run 31's had recovered.
      - serious
      - At global route each chain keeps its first buffer, which still
-       isolates its load, and the repair runs after it (run 37: -0.165 ns
-       at the end of the stage). The tree stage still removes whole chains.
+       isolates its load, and the repair runs after it (runs 37 and 39:
+       -0.165 ns at the end of the stage). The tree stage still removes whole chains.
      - top-level setup at global route
    * - I20
      - ``remove_buffers`` on the routed top, with an incremental global
@@ -349,4 +350,4 @@ not yet passing is listed as open in the README status table.
      - The clock ECO moves the loads to the input net in odb, destroys the
        buffers and their nets, and destroys the wires of every touched net
        before the incremental route ends.
-     - the top's ECO stage (run 37)
+     - the top's ECO stage (runs 37 and 39)

@@ -355,7 +355,16 @@ exclude the SRAM macros.
      - 0
      - clean
      - 275.9 mW with the partitions; figures recorded in ``runs/signoff.csv``
+   * - 39
+     - both levels of commit ``f6db6c0`` (release 1.0), ``make signoff`` from a clean checkout
+     - SIGNOFF PASS at both levels, ``--release`` PASS at both, every own check PASS
+     - +0.323 (top), +0.052 (partition)
+     -
+     - +0.108 (top), +0.070 (partition)
+     - 0
+     - clean
+     - final netlists equal to run 37's; 3 h 54 min from an empty ``build/``
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 39), :doc:`gray_table` (run 37).
+and 37 to 39), :doc:`gray_table` and :doc:`views` (run 39).

@@ -215,3 +215,99 @@ partitions, IR drop 0.21%, core clock 3.784 ns mean arrival, skew 0.229 ns,
 slew 74 ps, DRC, LVS, antennas and routing clean. They replace run 31's in
 ``runs/signoff.csv`` (commit ``f6db6c0``), so that a clean build is
 compared with them. Run 38 is not a clean build.
+
+Run 39
+------
+
+Run 39 is the clean build of the release. A clone of commit ``a7b6851``
+with an empty ``build/`` ran ``make final-lane_partition
+views-lane_partition`` from 10:24 UTC, the first step of ``make signoff``.
+At 11:10, while the partition was being routed, the clone was moved on to
+commit ``f6db6c0``, which changes only ``runs/signoff.csv`` (run 38's
+figures), and ``make signoff`` was started there at 11:56, as soon as the
+partition's views were written. Its stages found every partition stage up
+to date (their inputs are the same files), built the top from synthesis to
+GDS (11:57 to 13:06), ran both levels' whole sign-off runs (the partition's
+from 11:57 to 12:22, beside the top's build; the top's from 13:06 to 13:43)
+and then the own checks. Eight threads a stage; the machine also carried
+run 38, a CI dry run and a netlist bench run until 12:17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS, 29 checks passed
+     - the figures of runs 16, 31 and 33 to the digit: setup +0.052 ns,
+       hold +0.070 ns, 61,371 placed cells, 61.6 mW, IR drop 0.09%; its
+       ``final.v`` has the MD5 of run 31's
+   * - ``atrato_bf``
+     - SIGNOFF PASS, 30 checks passed
+     - the figures of runs 37 and 38 to the digit: setup +0.323 ns (func,
+       slow corner), hold +0.108 ns (shift, fast corner; +0.352 ns at the
+       slow corner), 24,774 placed cells, 275.9 mW with the partitions, IR
+       drop 0.21%, core clock 3.784 ns mean arrival, skew 0.229 ns, slew 74
+       ps, DRC, LVS, antennas and routing clean; its ``final.v`` has the
+       MD5 of run 37's (``01c6b74001024aaefc4b33e4958feae9``)
+
+::
+
+   SIGNOFF PASS lane_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrato_bf: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``record`` passes at both levels (17 figures each). ``lock`` is not
+applicable in a clone outside the project's folder, where there is nothing
+to compare; CI compares it.
+
+The own checks then ran on sign-off's netlists and parasitics (13:43 to
+14:18) and all passed, so ``make signoff`` ended with exit status 0:
+
+::
+
+   lane_partition: 7510 scan flops, 7510 on chains, 18 synchronizer first stages, 114 s, PASS
+   atrato_bf: 32336 scan flops, 32336 on chains, 77 synchronizer first stages, 181 s, PASS
+   func slow: FLAT TIMING PASS
+   func fast: FLAT TIMING PASS
+   shift slow: FLAT TIMING PASS
+   shift fast: FLAT TIMING PASS
+   slow: CLOCK TREES PASS
+   fast: CLOCK TREES PASS
+   partition slow: GRAY TABLE PASS
+   partition fast: GRAY TABLE PASS
+   flat slow: GRAY TABLE PASS
+   flat fast: GRAY TABLE PASS
+   build/lane_partition/final.odb: UTILIZATION PASS
+   build/atrato_bf/final.odb: UTILIZATION PASS
+   build/atrato_bf/final.gds: PASS   (notch check: no shape on any layer lies inside the notch)
+   xcheck: 42492 passed, 0 failed
+
+Every report of these checks equals run 37's line for line (file paths
+aside): flat timing in func at the slow corner setup +0.052 ns and at the
+fast corner hold +0.070 ns, the core tree's block-wide skew 0.561 ns at the
+slow corner and 0.338 ns at the fast one with insertion at most 4.398 ns,
+and every Gray bit within its bounds (:doc:`gray_table`, now generated from
+run 39). ``make cell-classes`` on run 39's final databases gives run 37's
+counts class for class, and ``make pin-order`` run 37's pin tables row for
+row.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran on run 39's build, each level with its own
+``--out`` so that the top's ``levels`` check still read the partition's run
+of ``make signoff``: the partition from 12:22 to 12:47, the top from 13:06
+to 13:43, beside the top's run of ``make signoff``. Both passed, with the
+figures above and nothing open:
+
+::
+
+   SIGNOFF PASS lane_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrato_bf: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both reports carry ``"release": true``.
+
+From the empty ``build/`` to the end of the own checks the run took 3 h 54
+min (10:24 to 14:18). ``make views`` then built and read back every
+hand-off view of both levels from this build (:doc:`views`).

@@ -11,26 +11,18 @@ valid/ready. Configuration comes through a four-phase register port.
 
 ![atrato_bf routed](runs/atrato_bf_routed.png)
 
-The block is **not signed off**. Two builds stand behind the figures below.
-Run 33 is one `make signoff` from a clean checkout of commit `08ebf63`
-(record in `runs/signoff_record.rst`): `lane_partition` gave SIGNOFF PASS
-and `atrato_bf` SIGNOFF OPEN on the two rows then pending, shift-mode hold at
-the lane ports (-0.228 ns) and 44 lane ports without a buffer of the top's,
-with the core clock's block-wide skew at 0.899 ns against 0.8 ns. Commit
-`6bb1daf` fixes all three in the top's flow: every lane port gets a buffer
-beside its notch pin, a delay cell on each code group, and the ECO stage
-balances the partition clock pins again on the routed top's extraction.
-Run 37 built that top to GDS in the working build, on run 31's partition
-(the partition of run 33, figure for figure). Its whole sign-off run passed
-27 checks, `slack` and `electrical` among them, and every own check passed,
-but it gave SIGNOFF FAIL on `drc`, `lvs` and `levels`, the checks that read
-the partition's own sign-off: the top's run was started before the
-partition's run in that build had ended (it then passed), so the partition's
-GDS counted as unsigned, and the DRC findings (TopMetal2 fill and Metal1 pin
-grid) lie over the partitions. That cause is inferred and not yet shown by a
-rerun. No `make signoff` from a
-clean checkout of that commit has run yet, so release 1.0 has not been made.
-The picture is run 37's routed top.
+Release 1.0 is signed off: `make signoff` from a clean checkout (run 39,
+commit `f6db6c0`, record in `runs/signoff_record.rst`) gave SIGNOFF PASS at
+`lane_partition` (29 checks) and at `atrato_bf` (30 checks), and
+`signoff run --release` passed at both levels on that build with nothing
+open. The figures below come from run 39 unless the row names another run;
+run 39 repeats, figure for figure and with the same final netlists, the
+partition of runs 31 and 33 and the top of runs 37 and 38. The picture is
+the routed top of run 37, whose final netlist run 39 rebuilt unchanged.
+Every own check passed in run 39, with reports equal line for line to run
+37's: scan shift of both levels, the four-state check, flat timing in both
+modes at both corners, the clock trees, the Gray tables, utilization and
+the notch check.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,41 +32,53 @@ The picture is run 37's routed top.
 | mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` |
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off run |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.1% | `signoff --only coverage` |
-| four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass (run 16); block: 32,336 flops on 20 chains pass on the final netlists of runs 16 and 37 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off run 16 |
+| four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck`, run 39 |
+| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass; block: 32,336 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf`, run 39 |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,371 placed | partition sign-off, run 39 |
 | cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
-| cells in all, about 86,000 | 86,000 | 270,258 placed (4 x 61,371 in the partitions, 24,774 in the top; open) | run 37 |
-| partition utilization | 53% | 54.5% | partition sign-off run |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off, runs 16, 31 and 33 |
-| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off run |
-| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off run |
-| `lane_partition` power | | 61.6 mW in the workload | partition sign-off run |
-| `atrato_bf` setup / hold, all corners and modes | 0 | +0.323 ns / +0.108 ns (shift at the fast corner); run 33: +0.248 / -0.228 ns | top sign-off, run 37 |
-| lane ports with a buffer of the top's | 44 of 44 | 44 (run 33: none) | top sign-off `electrical`, run 37 |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, skew 0.23 ns, slew 74 ps | top sign-off, run 37 |
-| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, routing and antennas clean, IR 0.21%; DRC and LVS failed with the partition unsigned in that build (see the record) | top sign-off, run 37 |
-| `atrato_bf` power | | 276 mW with the four partitions (run 33); run 37 counted no partition power without the partition's own run | top sign-off, run 37 |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition and flat at both corners, every bit in `runs/gray_table.rst` | `make gray-table`, run 37 |
-| flat timing across both levels | 0 | met in func at both corners (setup +0.052 ns, hold +0.070 ns at the fast corner) and in shift at both corners | `make flat-timing`, run 37 |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.398 ns, 0.561 ns block-wide at the slow corner, 0.338 ns at the fast one (run 33: 0.899 ns) | `make clock-trees`, run 37 |
-| notch keep-out | no shape of the block in the notch | PASS (runs 33 and 37) | `make notch-check` |
+| cells in all | 86,000 estimated in the plan; corrected to the measured 270,258 | 270,258 placed at `BEAM_CHANNELS` = 1 (4 x 61,371 in the partitions, 24,774 in the top). The estimate assumed 18,000 cells per partition; the specification's arithmetic (a 14 x 16 delay multiply pair and a three-multiply rotation per VE read, two configuration copies) needs 45,871 logic cells a partition, and synthesis buffers and ties, the clock trees, scan and repair bring it to 61,371 placed (runs/size.rst) | run 39 |
+| partition utilization | 53% | 54.5% | partition sign-off, run 39 |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off, run 39 (and runs 16, 31, 33) |
+| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival, skew 0.42 ns | partition sign-off, run 39 |
+| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off, run 39 |
+| `lane_partition` power | | 61.6 mW in the workload | partition sign-off, run 39 |
+| `atrato_bf` setup / hold, all corners and modes | 0 | +0.323 ns / +0.108 ns (shift at the fast corner), SIGNOFF PASS; run 33: +0.248 / -0.228 ns | top sign-off, run 39 |
+| lane ports with a buffer of the top's | 44 of 44 | 44 (run 33: none) | top sign-off `electrical`, run 39 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, skew 0.23 ns, slew 74 ps | top sign-off, run 39 |
+| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% | top sign-off, run 39 |
+| `atrato_bf` power | | 275.9 mW with the four partitions, in the workload | top sign-off, run 39 |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition and flat at both corners, every bit in `runs/gray_table.rst` | `make gray-table`, run 39 |
+| flat timing across both levels | 0 | met in func at both corners (setup +0.052 ns, hold +0.070 ns at the fast corner) and in shift at both corners | `make flat-timing`, run 39 |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.398 ns, 0.561 ns block-wide at the slow corner, 0.338 ns at the fast one (run 33: 0.899 ns) | `make clock-trees`, run 39 |
+| notch keep-out | no shape of the block in the notch | PASS (runs 33, 37 and 39) | `make notch-check` |
 
-Open items and their reasons are listed in `signoff/pending`,
-`runs/routing.rst` and `doc/design_review.rst` (cases I6, I8 to I20). `BEAM_CHANNELS` is 1,
+`signoff/pending` is empty. The history of the runs and of the faults met on
+the way is in `runs/routing.rst` and `doc/design_review.rst` (cases I6, I8
+to I20). `BEAM_CHANNELS` is 1,
 the legal value nearest the planned cell count (runs/size.rst). The RTL is
 frozen at commit `2b51195` (`doc/plan.rst`).
 
 ## Release
 
-Release 1.0 has not been made. Its design is to be the top of commit
-`6bb1daf` or later, whose figures stand in run 37 of the working build, and
-its record a `make signoff` from a clean checkout of that commit with
-`signoff run --release` on both levels; that run has not been made. The
-pin order tables, the Gray table and the integration notes
-(`doc/integration.rst`) come from run 37. The hand-off views (`make views`)
-were last built from the clean rebuild of run 25; run 37's stopped on the
-missing sign-off parasitics of the partition and was not repeated.
+Release 1.0 is the design of commit `f6db6c0`: the RTL of commit `2b51195`
+and the flow of commit `6bb1daf` (`f6db6c0` adds run 38's figures to
+`runs/signoff.csv` and changes nothing else). Its record is run 39, one
+`make signoff` from a clean checkout with an empty `build/`
+(`runs/signoff_record.rst`): SIGNOFF PASS at both levels, with
+`signoff run --release` passing at both levels on the same build. What is
+signed off is `lane_partition` and `atrato_bf` with its four partitions,
+against the specification's locked limits, in `func` and `shift` at the
+slow, typical and fast corners.
+
+The hand-off views (`make views`: GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners, SDC of both modes, each read back) were
+built from run 39's build; views are built, never committed. The pin order
+tables in `doc/integration.rst` and the Gray bus table come from run 39.
+
+Left open at the release, neither of them a sign-off check: buffers that a
+repair left after their need went, which no check tells apart and which
+were not removed (`runs/size.rst`), and the items that the block leaves to
+chip integration (`doc/integration.rst`).
 
 ## Using it
 
