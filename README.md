@@ -18,7 +18,9 @@ commit `f6db6c0`, record in `runs/signoff_record.rst`) gave SIGNOFF PASS at
 open. The figures below come from run 39 unless the row names another run;
 run 39 repeats, figure for figure and with the same final netlists, the
 partition of runs 31 and 33 and the top of runs 37 and 38. The picture is
-the routed top of run 37, whose final netlist run 39 rebuilt unchanged.
+run 39's routed top, drawn by `flow/common/snapshot.tcl` (DEF of
+`build/atrato_bf/final.odb`) and `flow/common/snapshot.py` (KLayout); it is
+byte for byte the picture drawn from run 37.
 Every own check passed in run 39, with reports equal line for line to run
 37's: scan shift of both levels, the four-state check, flat timing in both
 modes at both corners, the clock trees, the Gray tables, utilization and
