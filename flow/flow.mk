@@ -96,7 +96,7 @@ route-$(1): grt-$(1)
 
 eco-$(1): route-$(1)
 	$(STAGE) $$($(1)_BUILD)/eco.odb $$($(1)_BUILD)/routed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $(FLOW_DIR)/common/route.mk $$($(1)_SDC_INPUTS) \
-	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_extract.tcl $$($(1)_ECO_EXTRA) $$($(1)_VIEWS) -- \
+	  $$($(1)_TREE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/unbuffer.tcl $(FLOW_DIR)/common/eco_extract.tcl $$($(1)_ECO_EXTRA) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/routed.odb $$($(1)_RESULTS)/5_route.odb; \
 	    cp $$($(1)_TREE_SDC) $$($(1)_RESULTS)/5_route.sdc; \

@@ -26,4 +26,7 @@ proc write_db {args} {
   ::write_db_stock {*}$args
 }
 
+# repair buffers come out only where setup keeps the swaps' 0.5 ns
+set ::eco_setup_margin 0.5
+
 source $::env(COMMON_DIR)/eco.tcl

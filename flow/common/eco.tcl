@@ -38,6 +38,16 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Buffers that a repair left after the need for them went, timed on the
+# extracted parasitics ahead of every repair. Setup keeps the margin of the
+# level's own setup repair (::eco_setup_margin).
+source $::env(COMMON_DIR)/unbuffer.tcl
+set ::unbuffer_empty_nets {}
+if {![info exists ::eco_setup_margin]} {
+  set ::eco_setup_margin 0.15
+}
+::remove_spare_buffers $::env(REPORTS_DIR)/eco_unbuffer.rpt $::eco_setup_margin 0.15
+
 # The footprint-bound repair left a buf_1 driving 430 um to an SRAM data
 # input at 0.597 ns against the SRAM's 0.5952 ns. Drivers of macro inputs
 # are sized up until the slow corner's slew keeps the same margin. This
@@ -143,9 +153,22 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+foreach net $::unbuffer_empty_nets {
+  odb::dbNet_destroy $net
+}
 
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+# Nets that the ECO joined can be long enough to break the antenna rules,
+# so the routed ECO is repaired as the routing step repairs its own.
+set antenna_rounds 0
+while {$antenna_rounds < 5 && [check_antennas]} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+  incr antenna_rounds
+}
+puts "eco: $antenna_rounds antenna repair rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
