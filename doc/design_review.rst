@@ -351,3 +351,25 @@ not yet passing is listed as open in the README status table.
        buffers and their nets, and destroys the wires of every touched net
        before the incremental route ends.
      - the top's ECO stage (runs 37 and 39)
+   * - I21
+     - No buffer that a repair had left after its need went was taken
+       out. A first removal on the routed partition took 265 of 4,471
+       repair buffers out, on rules that let the driver's slew grow and
+       counted 0.7 x its rise as extra delay. It left weak gates driving up
+       to eight loads at 0.76 ns slews, and the flow's extraction after the
+       ECO read setup +0.03 ns where run 39 read +0.33 ns; the ECO's own
+       timing repair did not see it, because the joined nets had no
+       parasitics until extracted again. 17 joined nets broke the antenna
+       rules. At the top the same rules took 1,474 of 4,415 out; the
+       incremental global route crashed when the emptied nets were
+       destroyed inside it, and ran more than 25 minutes on one thread when
+       they were destroyed after it.
+     - serious
+     - The ECO stage (``flow/common/unbuffer.tcl``) takes a repair buffer
+       out only when no load of it sees a slower edge than before and setup
+       keeps the level's margin (0.15 ns in the partition, 0.5 ns at the
+       top) after 1.2 x the rise of the driver's slew, besides the fanout,
+       capacitance and hold rules: 2 buffers in the partition and 19 at the
+       top pass. The emptied nets are destroyed after the incremental
+       route, and the ECO repairs antennas after its detailed route.
+     - the ECO stages of run 40

@@ -143,6 +143,33 @@ underflow event at the partition ports in the run, 2,560 partial beams equal
 to ``partials.hex``, and 97, 95, 96, 96 overflow and 3 underflow events per
 lane at the buffer limits.
 
+Run 40's netlists (release 1.1)
+-------------------------------
+
+Release 1.1 takes 2 repair buffers out of the partition and 19 out of the
+top (:doc:`size`), so the ``skew`` run was repeated on run 40's final
+netlists, copied out of its build: ``make bench-netlist TEST=skew
+LEVEL=atrato_bf BENCH_JOBS=3`` with ``NETLIST_TOP`` and
+``NETLIST_PARTITION`` naming the copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - MD5
+   * - top ``final.v``, run 40
+     - ``008bc4bed040702093cb16077aba123d``
+   * - partition ``final.v``, run 40
+     - ``8ea6a1b364cc01abc5e90fe77d58a392``
+
+The build took about 1,440 s and the run 2,058 s, beside run 40's top
+sign-off run. It printed BENCH PASS and the same lines as the runs above:
+10 outputs complete, 640 words checked, lane clock offsets 5004, -5005,
+2001 and -2999 ppm, lane skew 16.04 to 16.08 code groups over 43 frames, no
+overflow or underflow event at the partition ports in the run, 2,560
+partial beams equal to ``partials.hex``, and 97, 95, 96, 96 overflow and 3
+underflow events per lane at the buffer limits.
+
 Checks on bad inputs
 --------------------
 

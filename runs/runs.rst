@@ -364,7 +364,16 @@ exclude the SRAM macros.
      - 0
      - clean
      - final netlists equal to run 37's; 3 h 54 min from an empty ``build/``
+   * - 40
+     - both levels of commit ``23d4d52`` (release 1.1: repair buffers whose need went taken out), the steps of ``make signoff`` in run 39's build
+     - SIGNOFF PASS at both levels, ``--release`` PASS at both, every own check PASS
+     - +0.324 (top), +0.052 (partition)
+     -
+     - +0.108 (top), +0.070 (partition)
+     - 0
+     - clean
+     - 2 repair buffers out of the partition, 19 out of the top; 3 h 13 min from the partition's ECO
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 39), :doc:`gray_table` and :doc:`views` (run 39).
+and 37 to 40), :doc:`gray_table` and :doc:`views` (run 40).

@@ -311,3 +311,83 @@ Both reports carry ``"release": true``.
 From the empty ``build/`` to the end of the own checks the run took 3 h 54
 min (10:24 to 14:18). ``make views`` then built and read back every
 hand-off view of both levels from this build (:doc:`views`).
+
+Run 40
+------
+
+Run 40 is the record of release 1.1: the design of release 1.0 with the
+repair buffers whose need went taken out in the ECO stage of each level
+(:doc:`size`, review case I21). The build of run 39 was moved on to commit
+``23d4d52`` and ran the steps of ``make signoff`` there
+(``make final-lane_partition views-lane_partition``, the partition's
+sign-off beside ``make final-atrato_bf``, the top's sign-off, then ``make
+own-checks``), from 17:37 to 20:50 UTC. Every stage of the partition up to
+routing found its inputs unchanged and was kept from run 39; its ECO stage
+and everything after it, and every stage of the top from synthesis on (the
+top reads the partition's views), were built again. Two departures from
+``make signoff``: the partition's sign-off ran with ``--release``, and the
+top's with ``--record``, since taking 19 buffers and adding 6 diodes moved
+its main figures (cell area 401,100 to 400,972 um2, wire length 2.94981 to
+2.94830 m, setup slack +0.323409 to +0.323528 ns) and ``runs/signoff.csv``
+had to take them. ``signoff run --release`` then ran at the top with its
+own ``--out`` on the same build, reading the new ``runs/signoff.csv``.
+Eight threads a stage; a CI dry run and a netlist bench run shared the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS with ``--release``, 29 checks passed, ``"release":
+       true``
+     - setup +0.052 ns, hold +0.070 ns, 61,369 placed cells, 61.6 mW, IR
+       drop 0.09%, ``record`` passing against run 39's figures; its
+       ``final.v`` has MD5 ``8ea6a1b364cc01abc5e90fe77d58a392``
+   * - ``atrato_bf``
+     - SIGNOFF PASS with ``--record`` (29 checks passed, ``record`` not
+       applicable while it writes), then SIGNOFF PASS with ``--release``
+       (30 checks passed, ``"release": true``)
+     - setup +0.324 ns (func, slow corner), hold +0.108 ns (shift, fast
+       corner), 24,761 placed cells, 275.9 mW with the partitions, IR drop
+       0.21%, core clock 3.784 ns mean arrival, slew 74 ps, DRC, LVS,
+       antennas and routing clean; its ``final.v`` has MD5
+       ``008bc4bed040702093cb16077aba123d``
+
+::
+
+   SIGNOFF PASS lane_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrato_bf: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS atrato_bf: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The own checks ran on sign-off's netlists and parasitics (20:06 to 20:50)
+and all passed:
+
+::
+
+   lane_partition: 7510 scan flops, 7510 on chains, 18 synchronizer first stages, 154 s, PASS
+   atrato_bf: 32336 scan flops, 32336 on chains, 77 synchronizer first stages, 276 s, PASS
+   func slow: FLAT TIMING PASS
+   func fast: FLAT TIMING PASS
+   shift slow: FLAT TIMING PASS
+   shift fast: FLAT TIMING PASS
+   slow: CLOCK TREES PASS
+   fast: CLOCK TREES PASS
+   partition slow: GRAY TABLE PASS
+   partition fast: GRAY TABLE PASS
+   flat slow: GRAY TABLE PASS
+   flat fast: GRAY TABLE PASS
+   build/lane_partition/final.odb: UTILIZATION PASS
+   build/atrato_bf/final.odb: UTILIZATION PASS
+   build/atrato_bf/final.gds: PASS   (notch check: no shape on any layer lies inside the notch)
+   xcheck: 42492 passed, 0 failed
+
+Flat timing gives run 39's figures: func setup +0.052 ns at the slow corner
+and hold +0.070 ns at the fast one. The core tree's block-wide skew is
+0.561 ns at the slow corner and 0.338 ns at the fast one, with insertion at
+most 4.398 ns, as in run 39. The Gray table (:doc:`gray_table`, generated
+from run 40) moves by 1 ps in one entry. ``make cell-classes`` gives the
+counts in :doc:`size`, and the skew and offset bench passed on run 40's
+final netlists (:doc:`bench_netlist`).

@@ -59,9 +59,10 @@ estimate of 18,000 cells per partition assumed a far smaller datapath than the
 arithmetic of the specification needs: every VE read is a 14 x 16 delay
 multiply pair and a three-multiply rotation, and the two configuration copies
 alone hold about 1,900 flops. The plan's figure is therefore corrected to the
-measured one: at ``BEAM_CHANNELS`` = 1 the block places 270,258 cells in
-release 1.0 (run 39: 4 x 61,371 in the partitions and 24,774 in the top),
-which the README gives as the corrected plan figure, not as an open miss.
+measured one: at ``BEAM_CHANNELS`` = 1 the block places 270,237 cells in
+release 1.1 (run 40: 4 x 61,369 in the partitions and 24,761 in the top;
+release 1.0 placed 270,258), which the README gives as the corrected plan
+figure, not as an open miss.
 
 Placed cells by class
 ---------------------
@@ -164,11 +165,99 @@ Run 37, the top of commit ``6bb1daf``, places 24,774 cells in the top, 93
 more than the rebuild: 44 more port buffers (the lane ports' delay cells and
 reset buffers beside the notch pins), 65 more hold buffers, 7 fewer clock
 tree buffers (the partition clock pins balanced on extracted wires), 17
-fewer antenna diodes and 8 more repair buffers. No buffer that a repair
-left after its need went was removed, since no check tells such buffers
-apart yet. Run 39, the clean ``make signoff`` of release 1.0 (commit
-``f6db6c0``), gives the same counts class for class at both levels
-(``make cell-classes`` on its final databases).
+fewer antenna diodes and 8 more repair buffers. Run 39, the clean ``make
+signoff`` of release 1.0 (commit ``f6db6c0``), gives the same counts class
+for class at both levels (``make cell-classes`` on its final databases).
+
+Repair buffers taken out
+------------------------
+
+Since commit ``23d4d52`` the ECO stage of each level takes out the repair
+buffers whose need went (``flow/common/unbuffer.tcl``, review case I21). On
+the routed database, timed with the flow's extraction, a repair buffer
+comes out when the driver of its input net can drive the loads of both
+nets: within the Liberty fanout limit (8) and capacitance limit less 20%,
+counting the two extracted nets' capacitance in full; with no load seeing a
+slower edge than before; with setup slack through the driver at least the
+level's margin (0.15 ns in the partition, 0.5 ns at the top) after 1.2 times
+the rise of the driver's slew; and with hold slack at the buffer's output at
+least 0.15 ns beyond the buffer's own least delay. Buffers with a port, a
+macro or partition pin or an antenna diode on either net are kept. Each
+removal is listed in ``eco_unbuffer.rpt`` among the level's ORFS reports.
+
+Run 40 (commit ``23d4d52``, release 1.1) took out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - repair buffers in the routed database
+     - taken out
+     - kept: fanout
+     - kept: slower edge
+     - kept: nets with ports, macros or diodes
+     - kept: other
+   * - ``lane_partition``
+     - 4,471
+     - 2
+     - 3,881
+     - 348
+     - 231
+     - 9 (7 capacitance, 2 on no timed path)
+   * - ``atrato_bf``
+     - 4,415
+     - 19
+     - 1,057
+     - 2,385
+     - 947
+     - 7 (2 capacitance, 2 on no timed path, 3 beside a buffer taken out)
+
+So nearly every repair buffer still serves: most split a fanout above the
+Liberty limit of 8, and most of the others sharpen an edge that their
+driver, given their loads too, would make slower. The two taken out of the
+partition are ``buf_1`` cells in ``u_frame_unpack``, each driven by another
+repair buffer, with more than 3.8 ns of setup slack through the driver. Of
+the top's 19, 17 are fanout buffers (9 in ``u_beam_output``), one a
+rebuffer in ``u_gain`` and one a wire buffer behind a scan input's port
+buffer. The partition's ECO then inserted the same 18 design-repair and 5
+hold buffers as in run 39. At the top, two joined nets broke the antenna
+rules in the flow's check, and the ECO's antenna repair added 6 diodes.
+
+``make cell-classes`` on run 40's final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lane_partition``, run 39
+     - ``lane_partition``, run 40
+     - ``atrato_bf``, run 39
+     - ``atrato_bf``, run 40
+   * - repair buffers
+     - 4,489
+     - 4,487
+     - 4,415
+     - 4,396
+   * - antenna diodes
+     - 47
+     - 47
+     - 1,019
+     - 1,025
+   * - placed cells
+     - 61,371
+     - 61,369
+     - 24,774
+     - 24,761
+
+Every other class is unchanged. The block places 4 x 61,369 + 24,761 =
+270,237 cells in release 1.1.
+
+A first removal on looser rules, tried on run 39's routed databases before
+run 40, let the driver's slew grow and counted 0.7 times its rise as extra
+delay. It took 265 buffers out of the partition and 1,474 out of the top,
+but it left the partition's setup at +0.03 ns in the flow's extraction
+(+0.33 ns before) and 17 nets breaking the antenna rules, and the top's
+incremental route crashed (I21); it was not used.
 
 Between synthesis and placement the partition grows by 12,278 cells. Its
 logic is carried through unchanged. Every flop becomes its scan twin, except

@@ -1,9 +1,9 @@
 Hand-off views
 ==============
 
-``make views`` ran on the build of run 39, the clean ``make signoff`` of
-release 1.0 (commit ``f6db6c0``), from 13:44 to 13:49 UTC, after both
-levels' sign-off runs. It wrote, for each level, the GDS, the LEF (the top's
+``make views`` ran on the build of run 40, the record of release 1.1
+(commit ``23d4d52``), from 20:54 to 20:59 UTC, after both levels' sign-off
+runs. It wrote, for each level, the GDS, the LEF (the top's
 redrawn on its L outline), Liberty at the slow, typical and fast corners,
 the final netlist with its antenna diodes, sign-off's SPEF at the three
 extraction corners and the SDC of ``func`` and ``shift``, into
@@ -16,8 +16,8 @@ printed:
 
    readback: loaded build/views/atrato_bf/atrato_bf.gds, top cell atrato_bf 7690.720 x 2602.980 um as in the abstract, 47 layers
    readback: loaded build/views/atrato_bf/atrato_bf.lef, macro atrato_bf 7690.720 x 2602.980 um, 225 signal pins, 2 supply pins, notch 7146106 um2, 48 pins on the notch edges
-   readback: loaded build/views/atrato_bf/atrato_bf.v, 24778 instances, 225 ports, each a pin of the abstract
-   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24778 instances, 225 ports
+   readback: loaded build/views/atrato_bf/atrato_bf.v, 24765 instances, 225 ports, each a pin of the abstract
+   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24765 instances, 225 ports
    readback: loaded build/views/atrato_bf/atrato_bf.slow_1p08V_125C.spef at corner slow, every driver of a net annotated (79 drivers on no net)
    readback: loaded build/views/atrato_bf/atrato_bf.typ_1p20V_25C.spef at corner typ, every driver of a net annotated (79 drivers on no net)
    readback: loaded build/views/atrato_bf/atrato_bf.fast_1p32V_m40C.spef at corner fast, every driver of a net annotated (79 drivers on no net)
@@ -25,12 +25,12 @@ printed:
    readback: loaded build/views/atrato_bf/atrato_bf_slow.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
    readback: loaded build/views/atrato_bf/atrato_bf_typ.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
    readback: loaded build/views/atrato_bf/atrato_bf_fast.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
-   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24778 instances, 225 ports
+   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24765 instances, 225 ports
    readback: loaded build/views/atrato_bf/atrato_bf.shift.sdc, clocks clk_core, clk_reg, clk_rx0, clk_rx1, clk_rx2, clk_rx3
    readback: loaded build/views/lane_partition/lane_partition.gds, top cell lane_partition 2490.240 x 1050.840 um as in the abstract, 43 layers
    readback: loaded build/views/lane_partition/lane_partition.lef, macro lane_partition 2490.240 x 1050.840 um, 237 signal pins, 2 supply pins, notch 0 um2, 0 pins on the notch edges
-   readback: loaded build/views/lane_partition/lane_partition.v, 61375 instances, 237 ports, each a pin of the abstract
-   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 61375 instances, 237 ports
+   readback: loaded build/views/lane_partition/lane_partition.v, 61373 instances, 237 ports, each a pin of the abstract
+   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 61373 instances, 237 ports
    readback: loaded build/views/lane_partition/lane_partition.slow_1p08V_125C.spef at corner slow, every driver of a net annotated (482 drivers on no net)
    readback: loaded build/views/lane_partition/lane_partition.typ_1p20V_25C.spef at corner typ, every driver of a net annotated (482 drivers on no net)
    readback: loaded build/views/lane_partition/lane_partition.fast_1p32V_m40C.spef at corner fast, every driver of a net annotated (482 drivers on no net)
@@ -38,7 +38,7 @@ printed:
    readback: loaded build/views/lane_partition/lane_partition_slow.lib, cell lane_partition with 239 pins, each a port of the netlist or a supply
    readback: loaded build/views/lane_partition/lane_partition_typ.lib, cell lane_partition with 239 pins, each a port of the netlist or a supply
    readback: loaded build/views/lane_partition/lane_partition_fast.lib, cell lane_partition with 239 pins, each a port of the netlist or a supply
-   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 61375 instances, 237 ports
+   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 61373 instances, 237 ports
    readback: loaded build/views/lane_partition/lane_partition.shift.sdc, clocks clk_core, clk_rx
 
 The drivers on no net are clock-tree dummy loads, whose outputs are left
@@ -47,5 +47,8 @@ written in an OpenROAD session of its own, one corner a session, so that a
 corner's view holds that corner's delays: the first clock-to-output arc of
 ``lane_partition`` reads 3.38 ns at the slow corner, 2.20 ns at the typical
 and 1.55 ns at the fast one (5.52, 3.53 and 2.46 ns for ``atrato_bf``).
-The same ``make views`` on run 37's database in the working build (11:04 to
-11:24) printed the same readback lines and the same arcs.
+The same ``make views`` on run 39's build (release 1.0, 13:44 to 13:49)
+and on run 37's database in the working build printed the same lines but
+the instance counts (24,778 in the top and 61,375 in a partition, where
+release 1.1 has 24,765 and 61,373) and gave the same arcs to the digits
+above.
