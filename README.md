@@ -64,7 +64,8 @@ buffers whose need went and its antenna repair after routing. Its record is
 run 40 (`runs/signoff_record.rst`): the steps of `make signoff` on commit
 `23d4d52` in the build of run 39, where every stage of the partition up to
 routing was up to date (the same inputs as run 39's) and every later stage
-of both levels was built again. `signoff run --release` passed at
+of both levels was built again; no `make signoff` from an empty `build/`
+has been run on it. `signoff run --release` passed at
 `lane_partition`, and at `atrato_bf` after `signoff run --record` wrote run
 40's figures to `runs/signoff.csv` (the commit that records run 40 changes
 only that file, the documents and the layout picture), and every own check passed. What is
