@@ -392,6 +392,7 @@ module atrato_bf
   combiner u_combiner (
     .clk        (clk_core),
     .rst_n      (rst_core_sync_n),
+    .scan_en    (scan_en),
     .part_valid (part_valid),
     .part_beam  (part_beam),
     .part_data  (part_data),
@@ -405,6 +406,7 @@ module atrato_bf
   gain u_gain (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .ping_start   (ping_start),
     .output_start (seq_start),
     .gain_start   (gain_start),
@@ -424,6 +426,7 @@ module atrato_bf
   beam_output u_beam_output (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_beam   (write_beam),
     .write_data   (write_data),

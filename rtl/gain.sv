@@ -3,6 +3,7 @@ module gain
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
 
   input  logic                                       ping_start,
   input  logic                                       output_start,
@@ -197,7 +198,18 @@ module gain
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the product and total registers are clocked only for a beam
+  logic product_clk;
+  logic total_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_beam <= sum_beam;
     product <= reduced;
   end
@@ -230,7 +242,14 @@ module gain
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     total_beam <= product_beam;
     for (int c = 0; c < BEAM_CHANNELS; c++) begin
       for (int part = 0; part < 2; part++) begin

@@ -222,6 +222,7 @@ module lane_partition
   raw_history u_raw_history (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .hw_valid         (hw_valid),
     .hw_element       (hw_element),
     .hw_index         (hw_index),
@@ -258,6 +259,7 @@ module lane_partition
   partition_config u_config (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_write        (cfg_write_q),
     .cfg_addr         (cfg_addr_q),
     .cfg_data         (cfg_data_q),
@@ -457,6 +459,7 @@ module lane_partition
   ) u_ve_store (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .vw_valid             (vw_valid),
     .vw_index             (vw_index),
     .vw_word              (vw_word),

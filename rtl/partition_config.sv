@@ -3,6 +3,7 @@ module partition_config
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        cfg_write,
   input  logic [8:0]                  cfg_addr,
@@ -44,7 +45,19 @@ module partition_config
   logic [16*BEAM_CHANNELS-1:0] shadow_duy;
   logic [16*BEAM_CHANNELS-1:0] shadow_doff;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // each copy is clocked only in the cycles that load it
+  logic shadow_clk;
+  logic geometry_clk;
+  logic filter_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (cfg_write),
+    .test_enable (scan_en),
+    .gclk        (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_taps <= '0;
       shadow_coefficients <= '0;
@@ -58,7 +71,7 @@ module partition_config
       shadow_dux <= '0;
       shadow_duy <= '0;
       shadow_doff <= '0;
-    end else if (cfg_write) begin
+    end else begin
       // constant part-selects only, so every tool reads the same field
       for (int word = 0; word < 8; word++) begin
         if (cfg_addr == 9'(word)) begin
@@ -102,7 +115,14 @@ module partition_config
   end
 
   // beam geometry follows every output start
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (commit_beams),
+    .test_enable (scan_en),
+    .gclk        (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
     if (!rst_n) begin
       px <= '0;
       py <= '0;
@@ -113,7 +133,7 @@ module partition_config
       dux <= '0;
       duy <= '0;
       doff <= '0;
-    end else if (commit_beams) begin
+    end else begin
       px <= shadow_px;
       py <= shadow_py;
       rx <= shadow_rx;
@@ -152,12 +172,19 @@ module partition_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (commit_load),
+    .test_enable (scan_en),
+    .gclk        (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       taps <= '0;
       coefficients <= '0;
       xtalk_shift <= '0;
-    end else if (commit_load) begin
+    end else begin
       taps <= shadow_taps;
       coefficients <= shadow_coefficients;
       xtalk_shift <= shadow_shift;

@@ -1,6 +1,7 @@
 module raw_history (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          hw_valid,
   input  [3:0]   hw_element,
   input  [15:0]  hw_index,
@@ -44,6 +45,7 @@ module raw_history (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x64 u_sram (
       .clk    (clk),
+      .scan_en (scan_en),
       .enable (bank_enable[bank]),
       .write  (~hr_valid),
       .addr   (bank_addr),
@@ -53,8 +55,25 @@ module raw_history (
     );
   end
 
-  // slot tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slot tags, clocked only when a frame opens or is accepted
+  logic tag_clk;
+  logic block_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_open || tag_accept),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (tag_accept),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
@@ -67,10 +86,8 @@ module raw_history (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_accept) begin
-      tag_block[tag_accept_index[5:0]] <= tag_accept_index[15:6];
-    end
+  always_ff @(posedge block_clk) begin
+    tag_block[tag_accept_index[5:0]] <= tag_accept_index[15:6];
   end
 
   // tag lookup, aligned with the registered read data

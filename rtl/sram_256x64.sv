@@ -1,5 +1,6 @@
 module sram_256x64 (
   input         clk,
+  input         scan_en,
   input         enable,
   input         write,
   input  [7:0]  addr,
@@ -32,8 +33,23 @@ module sram_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // captured every cycle, because an enable mux would add to the 5.15 ns clock-to-output
+  // the output register is clocked only in the cycle after a read, by a gate
+  // rather than an enable mux, which would add to the 5.15 ns clock-to-output
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= enable & ~write;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata_q <= macro_dout;
   end
 

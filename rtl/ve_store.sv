@@ -6,6 +6,7 @@ module ve_store #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     vw_valid,
   input  logic [13:0]              vw_index,
@@ -92,11 +93,26 @@ module ve_store #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (enqueue[bank]) begin
-        buffer_data[bank][write_pointer[bank]] <= vw_data;
-        buffer_addr[bank][write_pointer[bank]] <= {vw_index[3:0], vw_word[3:0]};
+    // one clock gate per entry, so an entry is clocked only when it is written
+    for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] entry_data;
+      logic [7:0]  entry_addr;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enqueue[bank] && write_pointer[bank] == POINTER_BITS'(entry)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data <= vw_data;
+        entry_addr <= {vw_index[3:0], vw_word[3:0]};
       end
+
+      assign buffer_data[bank][entry] = entry_data;
+      assign buffer_addr[bank][entry] = entry_addr;
     end
   end
 
@@ -118,6 +134,7 @@ module ve_store #(
 
     sram_256x64 u_sram (
       .clk    (clk),
+      .scan_en (scan_en),
       .enable (bank_read[bank] || dequeue[bank]),
       .write  (dequeue[bank]),
       .addr   (sram_addr),
@@ -201,15 +218,28 @@ module ve_store #(
   end
 
   // the output is complete once its tag is set
+  logic done_clk;
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (pending_done),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ve_complete <= 1'b0;
-      ve_complete_index <= '0;
     end else begin
       ve_complete <= pending_done;
-      if (pending_done) begin
-        ve_complete_index <= pending_index;
-      end
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ve_complete_index <= '0;
+    end else begin
+      ve_complete_index <= pending_index;
     end
   end
 
@@ -226,10 +256,8 @@ module ve_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_done) begin
-      tag_index[pending_index[3:0]] <= pending_index;
-    end
+  always_ff @(posedge done_clk) begin
+    tag_index[pending_index[3:0]] <= pending_index;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_lookup

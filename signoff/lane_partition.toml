@@ -86,3 +86,9 @@ driver = "sg13g2_buf_8"
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# workload power at the typical corner, each partition's share of the
+# block's 184 mW (doc/plan.rst, Power)
+[[goal]]
+figure = "power_mw"
+max = 40.0
