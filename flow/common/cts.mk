@@ -4,6 +4,13 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 45
 export CTS_BUF_DISTANCE = 100
+# Left to choose, the tree builder used sg13g2_buf_16 everywhere, and its
+# internal power was two thirds of the partition's clock power. A leaf
+# drives at most 8 clock pins, which sg13g2_buf_8 does within the slew
+# limit: on the partition's placed netlist the tree's power at the typical
+# corner fell from 42.1 to 25.9 mW and its spread from 0.80 to 0.70 ns.
+# The top's CTS_ARGS replace this list, so its trunks keep their buffers.
+export CTS_BUF_LIST = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_DIR)/scan_finish.tcl
 export BLOCK_SDC = $(SDC_FILE)
