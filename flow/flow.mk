@@ -200,6 +200,26 @@ atrato_bf_GRT_TCL = $(FLOW_DIR)/atrato_bf/pre_route.tcl $(FLOW_DIR)/atrato_bf/pa
   $(FLOW_DIR)/atrato_bf/post_route.tcl $(FLOW_DIR)/atrato_bf/buffer_chains.tcl
 $(eval $(call level_rules,atrato_bf))
 
+# Floorplan picture of the routed top in the README: partitions and their
+# SRAMs, the top's cells by unit, the lane port buffers and the TopMetal2
+# straps. It reads the final databases and builds nothing.
+SNAPSHOT_FINAL_DB ?= $(BUILD_DIR)/atrato_bf/final.odb
+SNAPSHOT_PARTITION_DB ?= $(BUILD_DIR)/lane_partition/final.odb
+SNAPSHOT_WORK ?= $(BUILD_DIR)/atrato_bf
+SNAPSHOT_PNG ?= $(PROJECT_DIR)/runs/atrato_bf_routed.png
+SNAPSHOT_RUN ?= build of commit $(shell git rev-parse --short HEAD)
+atrato_bf_LANE_PORTS = clk_rx* rst_rx*_n rx*_code*
+
+.PHONY: snapshot-final-atrato_bf
+snapshot-final-atrato_bf:
+	mkdir -p $(SNAPSHOT_WORK)
+	SNAPSHOT_DB=$(SNAPSHOT_FINAL_DB) SNAPSHOT_PARTITION_DB=$(SNAPSHOT_PARTITION_DB) \
+	  SNAPSHOT_SHAPES=$(SNAPSHOT_WORK)/snapshot_final.shapes SNAPSHOT_LANE_PORTS="$(atrato_bf_LANE_PORTS)" \
+	  openroad -no_init -exit $(FLOW_DIR)/common/snapshot.tcl > $(SNAPSHOT_WORK)/snapshot_final.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/common/snapshot.py -rd shapes=$(SNAPSHOT_WORK)/snapshot_final.shapes \
+	  -rd png=$(SNAPSHOT_PNG) -rd title="atrato_bf routed, $(SNAPSHOT_RUN)" >> $(SNAPSHOT_WORK)/snapshot_final.log 2>&1
+	grep '^snapshot:' $(SNAPSHOT_WORK)/snapshot_final.log
+
 atrato_bf_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_VIEW_LIBS_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lane_partition_typ.lib
 atrato_bf_VIEW_LIBS_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/lane_partition_fast.lib
