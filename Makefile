@@ -13,6 +13,7 @@ include flow/flow.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include flow/reports/reports.mk
+include flow/reports/power_estimate.mk
 
 $(VENV)/ok:
 	$(PYTHON) -m venv $(VENV)
