@@ -91,3 +91,46 @@ gray-doc:
 
 reports-selftest:
 	$(REPORT_INPUTS) $(REPORTS_DIR)/selftest.sh $(REPORT_OUT)/selftest
+
+# Power of each level by unit and class, from sign-off's typical power
+# session, with the register banks' load share from the RTL workload run.
+# % stands for the level. The activity can be sign-off's Tcl file or a SAIF
+# or VCD under BREAKDOWN_SCOPE_<level>.
+include $(REPORTS_DIR)/workload_trace.mk
+SIGNOFF_BUILD ?= $(BUILD_DIR)/signoff
+BREAKDOWN_DB ?= $(BUILD_DIR)/%/final.odb
+BREAKDOWN_SPEF ?= $(SIGNOFF_BUILD)/%/parasitics/typ_1p20V_25C.spef
+BREAKDOWN_ACTIVITY ?= $(SIGNOFF_BUILD)/%/activity/activity.tcl
+BREAKDOWN_SCOPE_lane_partition ?= atrato_tb/dut/u_lane0
+BREAKDOWN_SCOPE_atrato_bf ?= atrato_tb/dut
+BREAKDOWN_SDC ?= $(SIGNOFF_BUILD)/%/power/ports.sdc
+BREAKDOWN_REFERENCE ?= $(SIGNOFF_BUILD)/%/power/instances.tsv
+BREAKDOWN_MACROS ?= $(SIGNOFF_BUILD)/%/power/macro*.lib
+BREAKDOWN_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BREAKDOWN_RUN ?= the working build
+BREAKDOWN_DOC ?= $(REPORT_OUT)/power_breakdown.rst
+
+.PHONY: power-breakdown
+
+# the run's name goes through the environment, so that quotes in it stay
+power-breakdown: export BREAKDOWN_RUN := $(BREAKDOWN_RUN)
+power-breakdown: $(TRACE_VCD)
+	@mkdir -p $(REPORT_OUT); status=0; \
+	scopes="lane_partition=$(BREAKDOWN_SCOPE_lane_partition) atrato_bf=$(BREAKDOWN_SCOPE_atrato_bf)"; \
+	for level in lane_partition atrato_bf; do \
+	  log=$(REPORT_OUT)/power_breakdown_$$level.log; \
+	  macros="$$(ls $(subst %,$$level,$(BREAKDOWN_MACROS)) 2>/dev/null)"; \
+	  REPORT_THREADS=$(REPORT_THREADS) BREAKDOWN_DB=$(subst %,$$level,$(BREAKDOWN_DB)) \
+	    BREAKDOWN_SPEF=$(subst %,$$level,$(BREAKDOWN_SPEF)) \
+	    BREAKDOWN_ACTIVITY=$(subst %,$$level,$(BREAKDOWN_ACTIVITY)) \
+	    BREAKDOWN_SCOPE=$$(printf '%s\n' $$scopes | sed -n "s|^$$level=||p") \
+	    BREAKDOWN_SDC=$(subst %,$$level,$(BREAKDOWN_SDC)) \
+	    BREAKDOWN_REFERENCE=$(subst %,$$level,$(BREAKDOWN_REFERENCE)) \
+	    BREAKDOWN_LIBS="$(BREAKDOWN_CELLS) $$macros" \
+	    REPORT_FILE=$(REPORT_OUT)/power_breakdown_$$level.txt \
+	    openroad -no_init -exit $(REPORTS_DIR)/power_breakdown.tcl > $$log 2>&1 || status=1; \
+	  printf "%s: " $$level; $(REPORT_RESULT); \
+	done; \
+	[ $$status = 0 ] || exit 1; \
+	python3 $(REPORTS_DIR)/power_breakdown.py --vcd $(TRACE_VCD) --reports $(REPORT_OUT) \
+	  --liberty $(BREAKDOWN_CELLS) --run "$$BREAKDOWN_RUN" --output $(BREAKDOWN_DOC)
