@@ -116,6 +116,40 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# The SRAM output registers sit behind a clock gate, and placement pulls
+# them towards it, up to 264 um from their data pins, which then carried
+# more than the pins' 64 fF. repair_design leaves those nets as they are, so
+# a load that far gets a buffer at the pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far > 150 * $dbu} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name macro_out_buf_$macro_buffers -net_name macro_out_net_$macro_buffers
+      incr macro_buffers
+    }
+  }
+}
+puts "eco: $macro_buffers SRAM outputs with far loads buffered at the pin"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 
 repair_timing -setup_margin 0.15 -hold_margin 0.08 -match_cell_footprint -verbose
