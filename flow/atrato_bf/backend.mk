@@ -12,6 +12,9 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_route.tcl
 # four to a group, the pins were reached 1.7 ns apart. Buffered every 100 um,
 # the trunk to u_lane0 took ten buffers and 2.90 ns at the slow corner, which
 # with the partition's own 2.35 ns broke the 5.1 ns insertion limit.
+# With the gated RTL a macro cluster size of 1 crashes the tree builder
+# (signal 11 as it writes the clock nets). Clusters of 2 within 50 um keep
+# every partition pin alone, since the pins lie millimetres apart.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 45 \
-  -macro_clustering_size 1 -macro_clustering_max_diameter 50
+  -macro_clustering_size 2 -macro_clustering_max_diameter 50
