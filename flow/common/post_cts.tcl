@@ -7,7 +7,12 @@ estimate_parasitics -placement
 source $::env(COMMON_DIR)/clock_repair.tcl
 puts "clock repair: [split_clock_fanout 8] drivers split"
 estimate_parasitics -placement
-puts "clock repair: [buffer_slow_clock_sinks 0.15 sg13g2_buf_8] sinks buffered"
+# Only the partition buffers single sinks. At the top the tree on the gated
+# RTL left over 600 registers above 150 ps on placement estimates, which
+# wants a better tree, not a buffer each.
+if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+  puts "clock repair: [buffer_slow_clock_sinks $::env(CLOCK_SINK_SLEW) sg13g2_buf_8] sinks buffered"
+}
 global_connect
 estimate_parasitics -placement
 
