@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
-cases S1 to S5, and the first pass through layout and sign-off found the
-cases I1 to I9. The last column names the bench run (``+test=NAME`` of the
+cases S1 to S5, and the passes through layout and sign-off found the
+cases I1 to I27. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -373,3 +373,70 @@ not yet passing is listed as open in the README status table.
        top pass. The emptied nets are destroyed after the incremental
        route, and the ECO repairs antennas after its detailed route.
      - the ECO stages of run 40
+   * - I22
+     - Register banks that hold their value in most cycles were clocked in
+       every core cycle: the configuration copies (2,096 flops of a
+       partition's 7,510, loaded only at a write or a commit), the VE write
+       buffer and slot tags, the raw-history slot tags and the SRAM output
+       registers, and in the top the pair, sum, gain and output-buffer
+       stages, which load only for a beam. Release 1.1 drew 275.9 mW in
+       the workload against a budget of 184 mW, almost all of it in the
+       clock tree and the flip-flops' clock pins (``runs/power_breakdown.rst``).
+     - serious
+     - Clock gates on those banks, each a ``clock_gate`` instance whose
+       enable is the bank's load condition and whose test enable is
+       ``scan_en`` (plan, Power). 18 gates in a partition, 20 in the top.
+     - ``power`` and ``goals`` of run 42's partition sign-off (16.5 mW,
+       goal met), the bench; the top and scan shift of every chain are not
+       yet run on the gated RTL
+   * - I23
+     - The tree builder, left to choose its buffers, built the partition's
+       clock tree of ``sg13g2_buf_16`` only (1,736 of them in run 40), whose
+       internal power was 21.2 mW of the partition's 31.9 mW of clock
+       power. A leaf drives at most eight clock pins.
+     - serious
+     - The partition's tree is built of ``sg13g2_buf_8``
+       (``CTS_BUF_LIST``). On the gated partition's placed netlist the
+       tree's power fell from 42.1 to 25.9 mW with every clock net toggling,
+       and the spread of arrivals from 0.80 to 0.70 ns.
+     - ``power`` of run 42's partition sign-off; ``make clock-trees`` not
+       yet run on it
+   * - I24
+     - On the gated partition the tree builder gave the first buffer of two
+       gated nets of 64 sinks 16 branches, past Liberty's fanout limit of
+       8, and hung six lone registers (the SRAM read strobes by their SRAMs,
+       a read pointer, a filter index) from trunk nets about a millimetre
+       long: 243 ps at the typical corner against 150 ps (run 42).
+     - serious
+     - After the tree, a driver past the limit gets a twin beside it that
+       takes half its loads, and in the partition a register past 150 ps
+       at the slow corner gets a clock buffer of its own
+       (``flow/common/clock_repair.tcl``).
+     - the tree step on run 42's placed partition (fanout 8, 0.143 ns);
+       not yet run to sign-off
+   * - I25
+     - Placement pulled the SRAM output registers, which the clock gates
+       put on a gated net of 64 sinks, towards their gate, up to 264 um from
+       the SRAM's data pins. Two pins carried 72 and 75 fF against 64 fF at
+       the slow corner, and the ECO's ``repair_design`` left them (run 42).
+     - serious
+     - The ECO puts a buffer at every SRAM output whose load lies more than
+       150 um away (53 in run 42's partition).
+     - a trial on run 42's routed partition; not yet run to sign-off
+   * - I26
+     - The top's tree builder crashed (signal 11 while writing the clock
+       nets) with a macro cluster size of 1 on the gated RTL (run 42).
+     - serious
+     - Macro clusters of 2 within 50 um, which keeps every partition pin
+       alone because the pins lie millimetres apart.
+     - the tree step on run 42's placed top
+   * - I27
+     - The sink buffering of I24, tried in the top's tree step on the gated
+       RTL, buffered over 600 of the top's registers above 150 ps at the
+       slow corner on placement estimates (up to 0.77 ns). Whether release
+       1.1's top reads the same at that step was not compared; its sign-off
+       read 74 ps at the typical corner.
+     - not known
+     - Sink buffering is limited to the partition. The top's tree on the
+       gated RTL is to be read before the top is routed.
+     - open

@@ -285,7 +285,8 @@ Clocks and crossings
 Synchronizers sit behind ``sync_2ff``, reset synchronizers behind
 ``reset_sync`` and clock gates behind ``clock_gate``
 (``sg13g2_slgcp_1``, test enable from ``scan_en``). Clock gates cover the
-matched filter, the cross-talk correction and the beam channels.
+matched filter, the cross-talk correction and the beam channels, and the
+large register banks that hold their value in most cycles (see Power below).
 
 Floorplan
 ---------
@@ -396,9 +397,117 @@ port that meets a flop gets a buffer, and ``scan_enable`` is distributed by a
 tree of fanout 8 built by bisection of its loads. The PHY cluster drives each ``clk_rxN``
 from the tester's scan clock in test (see :doc:`integration`).
 
+Power
+-----
+
+The block's budget is 184 mW in the workload at the typical corner, from
+sign-off's power check: 40 mW for each partition and 24 mW for the top's own
+cells. Release 1.1 drew 275.9 mW (4 x 61.6 mW in the partitions and 29.4 mW
+in the top), and the clock tree and the flip-flops' clock pins took most of
+it (``runs/power_breakdown.rst``).
+
+Clock gates. A bank that loads in few cycles is clocked through its own
+``clock_gate`` instance in the RTL, whose enable is exactly the bank's load
+condition, so that its data-path multiplexers go away. Explicit instances
+were chosen over synthesis's gating of enable flip-flops because the gates
+then keep their names through the flow, the test enable is wired in the RTL
+like the existing gates, and a gate is added only where the workload shows a
+gain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - bank
+     - flops
+     - gate enable
+   * - ``partition_config``
+     - shadow copy
+     - 955
+     - ``cfg_write``
+   * - ``partition_config``
+     - beam geometry copy
+     - 600
+     - ``commit_beams``
+   * - ``partition_config``
+     - taps, coefficients, shift
+     - 355
+     - ``commit_load``
+   * - ``raw_history``
+     - slot blocks
+     - 640
+     - ``tag_accept``
+   * - ``raw_history``
+     - slot valid flags
+     - 64
+     - ``tag_open`` or ``tag_accept``
+   * - ``ve_store``
+     - write buffer, one gate per entry (8)
+     - 8 x 72
+     - enqueue into that entry
+   * - ``ve_store``
+     - slot indices and the completed index
+     - 238
+     - ``pending_done``
+   * - ``sram_256x64`` (4 per partition)
+     - output register
+     - 64
+     - a read in the previous cycle
+   * - ``combiner``
+     - pair sums, four-way sum
+     - 106, 58
+     - a valid input, ``pair_valid``
+   * - ``gain``
+     - product, total
+     - 156, 74
+     - ``sum_valid``, ``product_valid``
+   * - ``beam_output``
+     - output buffer, one gate per word (16)
+     - 16 x 47
+     - a write into that word
+
+The least bank worth a gate follows from the typical Liberty energies: the
+gate's clock pin takes 14.55 fJ and 4.98 fF a cycle and a scan flop's clock
+pin 21.12 fJ and 2.94 fF, so a gate pays for itself in front of two flops
+that load in a tenth of the cycles, or three that load in half of them
+(``runs/power_breakdown.rst``). Each gate is also one more branch for the
+tree builder to balance, so only banks of 58 flops or more got one; 173
+banks with 4,594 flops of a partition load in under 1% of the cycles, and
+the partition's new gates cover 4,284 flops.
+
+The combiner's input register stays on the free clock, because its valid
+arrives over the arm route with no time left for a gate's enable. The enable
+of a gate is timed against the gate's own clock pin, which is the earliest
+point of its branch, so an enable has about one clock-tree depth less than a
+register's data. Every enable comes from a register through at most a
+compare and an AND.
+
+Removing the enable multiplexers took the partition's synthesized netlist
+from 49,097 to 45,874 cells and from 1,133,379 to 1,101,576 um2; the
+``sg13g2_mux2_1`` count fell from 1,132 to 548, against 18 added gates of
+30.8 um2.
+
+Clock buffers. Left to choose, the tree builder built the partition's tree of
+``sg13g2_buf_16`` only, whose internal power was two thirds of the clock
+power. A leaf drives at most 8 clock pins, which ``sg13g2_buf_8`` does within
+the slew limit, so the partition's tree is built of ``sg13g2_buf_8``. The
+top keeps the builder's choice, because its trunks to the partitions set the
+block's insertion.
+
+The top's clock power in release 1.1 was 17.2 mW. Traced from the
+``clk_core`` port to the four partition pins, the trunks are 32 buffers
+that took 1.05 mW; the other 16 mW went to the tree of the top's own 2,208
+registers, whose branches are delayed to the partitions' insertion. The
+gates above take 1,146 of those registers off the free tree. The trunks are
+left as they are, because they set the block-wide skew and insertion and
+hold only 6% of the top's clock power.
+
 RTL freeze
 ----------
 
-The RTL is frozen for the first pass through layout and sign-off at commit
-``2b51195``, the last change to ``rtl/``. A later change needs its reason from
-a report, a review case or a failing test, and is recorded with it.
+The RTL was frozen for the first pass through layout and sign-off at commit
+``2b51195``. The freeze was lifted for the clock gates above, with the power
+breakdown of release 1.1 as the reason (``runs/power_breakdown.rst``), and
+the RTL is frozen again at the release commit of release 1.2. A later change
+needs its reason from a report, a review case or a failing test, and is
+recorded with it.

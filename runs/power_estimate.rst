@@ -166,3 +166,40 @@ four partitions, are untried. The ``placed`` and ``grt`` netlists were not
 simulated on their own. No
 stage before run 40's final database has been compared with a sign-off
 figure of its own.
+
+Release 1.2 at the clock tree
+-----------------------------
+
+The clock gates and the ``sg13g2_buf_8`` tree were judged on the
+partition's tree-built database before routing: ``make power-estimate
+LEVEL=lane_partition STAGE=cts`` on run 42's ``cts.odb`` (commit
+``9821123``; the same database, byte for byte, as the trial of the tree's
+buffers on the gated RTL), with its own gate-level workload run (``BENCH
+PASS``, 11 outputs, 704 words checked) and 187,755 of 189,703 pins
+(99.0%) annotated.
+
+.. list-table:: ``lane_partition`` at the clock tree, placement estimates, typical corner, mW
+   :header-rows: 1
+
+   * - database
+     - clock
+     - sequential
+     - combinational
+     - SRAM
+     - total
+   * - run 40 (release 1.1)
+     - 28.42
+     - 27.22
+     - 2.10
+     - 0.66
+     - 58.40
+   * - run 42
+     - 5.20
+     - 7.19
+     - 2.10
+     - 0.66
+     - 15.14
+
+The estimate is 74% below release 1.1's at the same stage, and the clock
+group, which placement estimates read about 11% low, is still the
+largest change. The compile took 1,334 s and the simulation 2,089 s.

@@ -373,7 +373,25 @@ exclude the SRAM macros.
      - 0
      - clean
      - 2 repair buffers out of the partition, 19 out of the top; 3 h 13 min from the partition's ECO
+   * - 41
+     - ``make signoff`` of commit ``e7281ed`` (clock gates) from a clean checkout
+     - stopped after the partition's clock tree
+     - -0.16 (partition, after the tree)
+     -
+     - +0.15
+     -
+     -
+     - partition tree of sg13g2_buf_16 only, 2,301 hold buffers
+   * - 42
+     - ``make signoff`` of commit ``9821123`` (clock gates, partition tree of sg13g2_buf_8) from a clean checkout
+     - partition: SIGNOFF FAIL (``electrical``, ``clocks``, ``record``); top: clock-tree step crashed
+     - +0.152 (partition)
+     -
+     - +0.061 (partition)
+     - 0
+     - clean (partition)
+     - partition 16.49 mW in the workload (61.63 in release 1.1), 60,104 placed cells
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 40), :doc:`gray_table` and :doc:`views` (run 40).
+and 37 to 42), :doc:`gray_table` and :doc:`views` (run 40).

@@ -1,6 +1,71 @@
 Sign-off record
 ===============
 
+Run 42
+------
+
+``make signoff`` ran on a clean clone of commit ``9821123`` (the clock gates
+of commit ``e7281ed`` and the partition's ``sg13g2_buf_8`` tree) with an
+empty ``build/``, from 02:01 UTC, at eight threads a stage. The partition was
+built to GDS and its views written by 03:45, and its whole ``signoff run``
+ended at 04:10. The top's clock-tree step crashed at 04:09 (signal 11 in the
+tree builder as it wrote the clock nets), so the top was not built further,
+and ``make signoff`` ran the own checks on missing inputs and ended with
+exit 2. Run 41, the same on commit ``e7281ed``, was stopped after the
+partition's clock tree, when the trial of the tree's buffers below showed
+the better tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF FAIL: 26 passed, failed ``electrical``, ``clocks`` and
+       ``record``
+     - 16.49 mW in the workload (release 1.1: 61.63), of which clock 6.58,
+       sequential 7.13, combinational 2.10, SRAMs 0.67; setup +0.152 ns,
+       hold +0.061 ns; 45,870 synthesized and 60,104 placed cells
+       (release 1.1: 49,093 and 61,369); 54.4% utilization; die
+       2,555,174 um2; core tree 2.64 ns mean arrival at the slow corner;
+       IR drop 0.046% (VDD) and 0.032% (VSS); DRC, LVS, antennas, routing,
+       equivalence, gate-level bench, mutants and coverage pass; the
+       ``power_mw`` goal (at most 40 mW) passes
+   * - ``atrato_bf``
+     - not run: the clock-tree step crashed
+     -
+
+The partition's failures:
+
+::
+
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_raw_history/g_bank[0].u_sram/read_clk/X 16 (at most 8), clkbuf_0_u_raw_history/tag_clk/X 16 (at most 8)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_ve_store/g_bank[0].u_sram/u_macro/A_DOUT[24] 75.26 fF (at most 64), u_ve_store/g_bank[0].u_sram/u_macro/A_DOUT[22] 72.2 fF (at most 64)
+    fail slew/func/typ_1p20V_25C: 243.11 ps (at most 150), u_ve_store/g_bank[1].u_sram/read_q$_DFF_P_/CLK; 6 of 7514 pins over
+    fail record: power_mw 16.485, recorded as 61.632 (within 1.23), and six other figures
+
+The tree builder gave the first buffer of two gated nets of 64 sinks 16
+branches. It hung each lone SRAM read-strobe register, which sits by its
+SRAM far from the other free-clock registers, from a trunk net about a
+millimetre long, whose sg13g2_buf_8 driver gives 243 ps at the register.
+Placement pulled the SRAM output registers, now on a gated clock, towards
+their gate, up to 264 um from their data pins. ``record`` fails because
+every main figure moved with the clock gates. Commit ``f0802f8`` mends the
+first two after the tree (a twin driver for a net past the fanout limit, a
+clock buffer of its own for a register past 150 ps), which the tree step on
+run 42's placed partition confirmed (fanout at most 8, worst clock-pin slew
+0.143 ns at the slow corner on placement estimates, against 16 and
+0.676 ns), and the third in the ECO (a buffer at an SRAM output whose load
+lies over 150 um away: 53 on run 42's routed partition). Neither has been
+run to sign-off.
+
+The top's tree crashed with a macro cluster size of 1; the same step on run
+42's placed top with clusters of 2 within 50 um passed (commit
+``bd4a8f5``). The top has not been routed or signed off on the gated RTL,
+and no own check ran on run 42. ``lock`` is N/A in a clone outside the
+project's home; the lock comparison ran in CI and in the working copy.
+
 Run 31
 ------
 
