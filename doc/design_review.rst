@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, and the passes through layout and sign-off found the
-cases I1 to I27. The last column names the bench run (``+test=NAME`` of the
+cases I1 to I28. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -439,4 +439,13 @@ not yet passing is listed as open in the README status table.
      - not known
      - Sink buffering is limited to the partition. The top's tree on the
        gated RTL is to be read before the top is routed.
+     - open
+   * - I28
+     - The gated top's tree step (run 42's placed top, commit ``d10d661``)
+       ends at -1.43 ns of setup, and its repair leaves the gain's path from
+       ``product`` to ``total`` at -0.47 ns. Both registers are now behind
+       gates of their own, so launch and capture sit on two gated branches
+       of the tree.
+     - serious
+     - Open. To be read from the paths before the top is routed.
      - open

@@ -34,13 +34,13 @@ partition sign-off fails on two clock nets over the fanout limit, two SRAM
 data pins over their capacitance limit, six clock pins over the 150 ps slew
 limit and `record`; the flow fixes of commits `f0802f8` and `d10d661` are
 checked at the clock tree but not yet run to sign-off. The top's clock-tree
-step crashed in run 42 and passes with the fix of commit `bd4a8f5`, but the
-top has not been routed on the gated RTL, so the block's power on it is not
-measured yet.
+step crashed in run 42 and passes with the fix of commit `bd4a8f5`, but
+ends at -1.43 ns of setup (review case I28), so the top has not been routed
+on the gated RTL and the block's power on it is not measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass, about 15 s; gated RTL: all pass, 47 s beside other runs where release 1.1's RTL took 34 s | `make bench`, `signoff --only bench` |
+| bench, 12 runs on the RTL | all pass | all pass, about 15 s; gated RTL: all pass, 41 s in a CI run, where sign-off notes that over 40 s slows its gate-level and mutant runs; 47 s beside other runs where release 1.1's RTL took 34 s | `make bench`, `signoff --only bench` |
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
 | mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` |
@@ -72,7 +72,7 @@ measured yet.
 `signoff/pending` lists run 42's three partition failures, each with its
 fix and what has not run. The history of the runs and of the faults met on
 the way is in `runs/routing.rst` and `doc/design_review.rst` (cases I6, I8
-to I27). `BEAM_CHANNELS` is 1,
+to I28). `BEAM_CHANNELS` is 1,
 the legal value nearest the planned cell count (runs/size.rst). The RTL of
 release 1.1 was frozen at commit `2b51195`; the freeze is lifted for the
 power work and set again at the release commit of 1.2 (`doc/plan.rst`).
