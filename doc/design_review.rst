@@ -442,10 +442,11 @@ not yet passing is listed as open in the README status table.
      - open
    * - I28
      - The gated top's tree step (run 42's placed top, commit ``d10d661``)
-       ends at -1.43 ns of setup, and its repair leaves the gain's path from
-       ``product`` to ``total`` at -0.47 ns. Both registers are now behind
-       gates of their own, so launch and capture sit on two gated branches
-       of the tree.
+       ends at -1.43 ns of setup. Its worst path, from ``u_gain/round_place``
+       to ``u_gain/total[38]`` (-1.38 ns on placement estimates), holds a
+       chain of more than 20 ``rebuffer`` cells that the step's repair
+       left, and ``product`` and ``total`` now sit on two gated branches of
+       the tree. Which of the two costs the time was not separated.
      - serious
      - Open. To be read from the paths before the top is routed.
      - open

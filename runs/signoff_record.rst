@@ -63,8 +63,9 @@ run to sign-off.
 The top's tree crashed with a macro cluster size of 1; the same step on run
 42's placed top with clusters of 2 within 50 um passed (commit
 ``bd4a8f5``), and with commit ``d10d661`` it ended at -1.43 ns of setup
-after the step's repair, which left the gain's ``product`` to ``total`` path
-at -0.47 ns (review case I28). The top has not been routed or signed off on the gated RTL,
+after the step's repair; its worst path, into the gain's ``total``
+register, holds a chain of more than 20 ``rebuffer`` cells (review case
+I28). The top has not been routed or signed off on the gated RTL,
 and no own check ran on run 42. ``lock`` is N/A in a clone outside the
 project's home; the lock comparison ran in CI and in the working copy.
 
