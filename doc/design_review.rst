@@ -446,7 +446,9 @@ not yet passing is listed as open in the README status table.
        to ``u_gain/total[38]`` (-1.38 ns on placement estimates), holds a
        chain of more than 20 ``rebuffer`` cells that the step's repair
        left, and ``product`` and ``total`` now sit on two gated branches of
-       the tree. Which of the two costs the time was not separated.
+       the tree. Which of the two costs the time was not separated. Release
+       1.1's top read -0.74 and then -0.11 ns at the same step (run 40) and
+       met setup after global routing's chain removal and repair.
      - serious
      - Open. To be read from the paths before the top is routed.
      - open
