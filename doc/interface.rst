@@ -69,11 +69,15 @@ What each reset does alone:
 * ``rst_core_n`` alone. The beam stream stops at once (``beam_valid`` falls)
   and every register returns to its reset value. The lanes keep their lock.
   Each elastic buffer discards lane bytes while the core is in reset and for
-  two lane clock periods after it. After the release every partition waits for
-  the next start of frame, the first indices are collected again and a new
+  up to two lane clock periods after it, so a frame that starts in those two
+  periods may be taken or discarded. After the release every partition waits
+  for the next start of frame, the first indices are collected again and a new
   common start index is chosen. A register request that meets a core reset is
   described under `Register port`_.
 * ``rst_rxN_n`` alone. Lane N loses lock and its frame in progress is dropped.
+  A frame whose check byte was registered at the pins less than two lane clock
+  periods before ``rst_rxN_n`` fell is dropped too, one registered 3.5 periods
+  or more before is kept, and either may happen between.
   Partition N keeps its raw history and virtual elements. The other lanes and
   the beam stream go on, partition N contributing zero until it is locked and
   current again (see `Late and unlocked lanes`_). The common start index is kept.
@@ -282,8 +286,8 @@ A clipped VE sets the sticky flag ``VE_SAT`` of the lane.
 
 Beam formation. Channel c forms beams b = 0 to 63. For VE v (element
 ``e = v >> 2``, code ``k = v & 3``) the partition knows the sum position
-``X_v = PX_k + RX_p,e`` and ``Y_v = PY_k + RY_p,e`` (13-bit positions, 14-bit
-sums). Channel c's direction for beam b is
+``X_v = PX_k + RX_p,e`` and ``Y_v = PY_k + RY_p,e`` (13-bit two's complement
+positions, 14-bit sums). Channel c's direction for beam b is
 
 ``UX_c(b) = UX0_c + b * DUX_c`` and ``UY_c(b) = UY0_c + b * DUY_c``,
 
@@ -318,7 +322,8 @@ sets the sticky flag ``OUT_SAT``.
 Gain ramp. A gain register is loaded with ``GAIN_START`` by ``ping_start``.
 Each output sample takes the register's value when it starts, and the register
 then becomes ``min(register + GAIN_SLOPE, GAIN_MAX)``. A ``ping_start`` in the
-cycle in which an output starts applies to that output.
+cycle in which an output starts applies to that output. After ``rst_core_n``
+the register holds 256 (1.0) until the first ``ping_start``.
 
 Beam stream
 -----------
@@ -330,17 +335,18 @@ An output sample that is dropped by an overrun (see `Output stall and overrun`_)
 ends early, without ``beam_last``, and the next output's words follow.
 
 The output buffer holds 16 words. With ``beam_ready`` held high, the first word
-of an output sample is valid at most 90 cycles after the sequencer starts it,
-and the last word is accepted at most 4,500 cycles after the start at two
-channels and 6,600 at three.
+of an output sample is valid at most 90 cycles after the sequencer starts it
+at one or two channels and 120 at three, and the last word is accepted at most
+4,500 cycles after the start at one or two channels and 6,600 at three.
 
 Deskew and start-up
 -------------------
 
-Every partition reports the index of the first sample it accepted after its lane
-locked (its first index), the newest output index whose virtual elements are
-complete (its newest index), and the newest output index whose last frame
-(index ``4m+3`` or later) has been accepted (its due index).
+Every partition reports the index of the first sample it accepted after
+``rst_core_n`` (its first index), which a later relock does not change, the
+newest output index whose virtual elements are complete (its newest index),
+and the newest output index whose last frame (index ``4m+3`` or later) has
+been accepted (its due index).
 
 After ``rst_core_n`` the sequencer waits until all four lanes report a first
 index, or until ``START_TIMEOUT`` core cycles have passed since the first one
@@ -356,7 +362,10 @@ after the decision keeps this start index. A core reset repeats the decision.
 
 Output m starts when ``RUN`` is set and every locked partition that is not late
 has a newest index at or after m. The sequencer starts outputs one after the
-other in index order, from m0.
+other in index order, from m0. No output starts while no partition is locked.
+While ``RUN`` is clear or no partition is locked the next output index is kept,
+so the first output afterwards is overrun when a partition's due index has
+reached two past it (see `Output stall and overrun`_).
 
 Late and unlocked lanes
 -----------------------
@@ -406,11 +415,13 @@ The longest stall of ``beam_ready`` that loses nothing follows from the
 sample period. Output m can start once its virtual elements are complete,
 about 300 cycles after frame 4m+3, and partition due indices reach m+2 two
 output periods (16,800 cycles) after frame 4m+3. With formation taking 4,352
-cycles at two channels, a single stall of up to 16,800 - 300 - 4,352 - 90 =
-12,058 cycles in one output loses nothing when the previous outputs have
+cycles at one or two channels, a single stall of up to
+16,800 - 300 - 4,352 - 90 = 12,058 cycles in one output loses nothing when the previous outputs have
 drained. With repeated stalls the sum of the stall cycles over any two
 consecutive output periods must stay below 16,800 - 2 x 4,442, about 7,900
-cycles. The interface promises 11,000 cycles for a single stall.
+cycles, at one or two channels and 16,800 - 2 x 6,520, about 3,700 cycles, at
+three. The interface promises 11,000 cycles for a single stall at one or two
+channels and 9,500 at three.
 
 Register port
 -------------

@@ -26,7 +26,7 @@ frames, or 8,400 cycles.
      - 256 plus pipeline
    * - cross-talk correction, overlapped with the filter
      - about 40 after the filter ends
-   * - beam formation at 2 channels, 64 beams x (64 + 4)
+   * - beam formation at 1 or 2 channels, 64 beams x (64 + 4)
      - 4,352
    * - beam formation at 3 channels, 64 beams x (96 + 4)
      - 6,400
