@@ -317,12 +317,20 @@ module lane_partition
   logic        mf_busy;
   logic        walk_active;
   logic [13:0] walk_index;
+  logic [2:0]  request_wait;
   logic        filter_hold;
   logic        filter_go;
 
+  // The filter of m starts 8 cycles after stat_due first shows m. A start
+  // decision or commit index taken on the due index before m reaches this
+  // filter through 6 registers (due, due_pair and latest_due in the top, then
+  // due_next, seq_common_valid and its port register, or cfg_commit, its port
+  // register and commit_pending), so 5 cycles would do and 3 are margin.
+  localparam logic [2:0] REQUEST_WAIT = 3'd7;
+
   // request_before is m-2, the newest output the channels may not be forming
   assign filter_hold = walk_active && 14'(request_before - walk_index) < 14'h2000;
-  assign filter_go = request_pending && !mf_busy && !filter_start && !filter_hold;
+  assign filter_go = request_pending && request_wait == '0 && !mf_busy && !filter_start && !filter_hold;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -333,10 +341,14 @@ module lane_partition
       request_pending <= 1'b0;
       request_index <= '0;
       request_before <= '0;
+      request_wait <= '0;
       filter_start <= 1'b0;
       filter_index <= '0;
     end else begin
       filter_start <= filter_go;
+      if (request_wait != '0) begin
+        request_wait <= request_wait - 3'd1;
+      end
       if (filter_go) begin
         filter_index <= request_index;
         request_pending <= 1'b0;
@@ -352,6 +364,7 @@ module lane_partition
           request_pending <= 1'b1;
           request_index <= accept_due_q;
           request_before <= accept_due_q - 14'd2;
+          request_wait <= REQUEST_WAIT;
         end else begin
           next_output <= accept_next;
         end
