@@ -50,6 +50,7 @@ module atrato_bf
   logic [31:0]                            cfg_data;
   logic                                   cfg_commit;
   logic [OUTPUT_BITS-1:0]                 cfg_commit_index;
+  logic                                   cfg_commit_any;
   logic                                   seq_start;
   logic [OUTPUT_BITS-1:0]                 seq_index;
   logic                                   seq_hold;
@@ -97,7 +98,6 @@ module atrato_bf
   logic [OUTPUT_BITS-1:0]                 output_index;
   logic [PARTITIONS-1:0]                  output_mask;
   logic                                   accepting;
-  logic [OUTPUT_BITS-1:0]                 next_index;
   logic [OUTPUT_BITS-1:0]                 latest_due;
   logic                                   latest_due_valid;
   logic [PARTITIONS-1:0]                  late_event;
@@ -140,6 +140,7 @@ module atrato_bf
     .cfg_data         (cfg_data),
     .cfg_commit       (cfg_commit),
     .cfg_commit_index (cfg_commit_index),
+    .cfg_commit_any   (cfg_commit_any),
     .seq_start        (seq_start),
     .seq_index        (seq_index),
     .seq_hold         (seq_hold),
@@ -175,6 +176,7 @@ module atrato_bf
     .cfg_data         (cfg_data),
     .cfg_commit       (cfg_commit),
     .cfg_commit_index (cfg_commit_index),
+    .cfg_commit_any   (cfg_commit_any),
     .seq_start        (seq_start),
     .seq_index        (seq_index),
     .seq_hold         (seq_hold),
@@ -210,6 +212,7 @@ module atrato_bf
     .cfg_data         (cfg_data),
     .cfg_commit       (cfg_commit),
     .cfg_commit_index (cfg_commit_index),
+    .cfg_commit_any   (cfg_commit_any),
     .seq_start        (seq_start),
     .seq_index        (seq_index),
     .seq_hold         (seq_hold),
@@ -245,6 +248,7 @@ module atrato_bf
     .cfg_data         (cfg_data),
     .cfg_commit       (cfg_commit),
     .cfg_commit_index (cfg_commit_index),
+    .cfg_commit_any   (cfg_commit_any),
     .seq_start        (seq_start),
     .seq_index        (seq_index),
     .seq_hold         (seq_hold),
@@ -335,7 +339,6 @@ module atrato_bf
     .first_output     (seq_first),
     .newest_output    (output_index),
     .participated     (output_mask),
-    .next_output      (next_index),
     .latest_due       (latest_due),
     .latest_due_valid (latest_due_valid),
     .late_event       (late_event),
@@ -351,7 +354,8 @@ module atrato_bf
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .cfg_commit       (cfg_commit),
-    .cfg_commit_index (cfg_commit_index)
+    .cfg_commit_index (cfg_commit_index),
+    .cfg_commit_any   (cfg_commit_any)
   );
 
   // sequencing
@@ -380,7 +384,6 @@ module atrato_bf
     .output_index     (output_index),
     .output_mask      (output_mask),
     .accepting        (accepting),
-    .next_index       (next_index),
     .latest_due       (latest_due),
     .latest_due_valid (latest_due_valid),
     .late_event       (late_event),

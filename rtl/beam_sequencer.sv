@@ -29,7 +29,6 @@ module beam_sequencer
   output logic [OUTPUT_BITS-1:0]                 output_index,
   output logic [PARTITIONS-1:0]                  output_mask,
   output logic                                   accepting,
-  output logic [OUTPUT_BITS-1:0]                 next_index,
   output logic [OUTPUT_BITS-1:0]                 latest_due,
   output logic                                   latest_due_valid,
   output logic [PARTITIONS-1:0]                  late_event,
@@ -70,6 +69,7 @@ module beam_sequencer
   logic [1:0][OUTPUT_BITS-1:0]     due_pair;
   logic [1:0]                      due_pair_valid;
 
+  logic [OUTPUT_BITS-1:0]          next_index;
   logic [OUTPUT_BITS-1:0]          start_output;
   logic [OUTPUT_BITS-1:0]          due_next;
   logic                            due_next_valid;

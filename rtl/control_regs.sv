@@ -22,7 +22,6 @@ module control_regs
   input  logic [OUTPUT_BITS-1:0]                 first_output,
   input  logic [OUTPUT_BITS-1:0]                 newest_output,
   input  logic [PARTITIONS-1:0]                  participated,
-  input  logic [OUTPUT_BITS-1:0]                 next_output,
   input  logic [OUTPUT_BITS-1:0]                 latest_due,
   input  logic                                   latest_due_valid,
   input  logic [PARTITIONS-1:0]                  late_event,
@@ -40,7 +39,8 @@ module control_regs
   output logic [8:0]                             cfg_addr,
   output logic [31:0]                            cfg_data,
   output logic                                   cfg_commit,
-  output logic [OUTPUT_BITS-1:0]                 cfg_commit_index
+  output logic [OUTPUT_BITS-1:0]                 cfg_commit_index,
+  output logic                                   cfg_commit_any
 );
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
@@ -63,11 +63,12 @@ module control_regs
   logic                  partition_space;
   logic                  filter_space;
   logic                  element_space;
+  logic                  commit_space;
   logic                  commit_write;
   logic                  commit_pending;
+  logic                  commit_indexed;
   logic                  commit_complete;
   logic                  dropped;
-  logic [OUTPUT_BITS-1:0] commit_index_next;
   logic [PARTITIONS-1:0] lane_current;
   logic [FLAG_BITS-1:0]  flags;
   logic [FLAG_BITS-1:0]  flag_set;
@@ -79,8 +80,9 @@ module control_regs
   assign partition_space = (access_addr[11:8] == 4'h1);
   assign filter_space = partition_space && (access_addr[7:4] == 4'h0) && (access_addr[3:0] != 4'hF);
   assign element_space = (access_addr[11:6] == 6'b0010_00);
-  assign commit_write = write && (access_addr == ADDR_COMMIT);
-  assign dropped = write && filter_space && commit_pending;
+  assign commit_space = (access_addr == ADDR_COMMIT);
+  assign commit_write = write && commit_space && !commit_pending;
+  assign dropped = write && (filter_space || commit_space) && commit_pending;
 
   // plain registers
 
@@ -133,27 +135,32 @@ module control_regs
 
   // commit of taps and coefficients
 
-  assign commit_index_next = latest_due_valid ? latest_due + 1'b1 : next_output + 1'b1;
-
+  // a commit before any due index has no index, and every partition takes it
+  // at its first filter run
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       logic [OUTPUT_BITS-1:0] distance;
       distance = newest[p] - cfg_commit_index;
-      lane_current[p] = !locked[p] || (newest_valid[p] && !distance[OUTPUT_BITS-1]);
+      lane_current[p] = !locked[p] || (newest_valid[p] && (!commit_indexed || !distance[OUTPUT_BITS-1]));
     end
   end
 
   assign commit_complete = &lane_current;
 
+  // cfg_commit_any alone tells the partitions that the commit completed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
+      commit_indexed <= 1'b0;
       cfg_commit <= 1'b0;
       cfg_commit_index <= '0;
+      cfg_commit_any <= 1'b0;
     end else begin
       cfg_commit <= commit_write;
+      cfg_commit_any <= (commit_write && !latest_due_valid) || (commit_pending && commit_complete);
       if (commit_write) begin
-        cfg_commit_index <= commit_index_next;
+        cfg_commit_index <= latest_due + 1'b1;
+        commit_indexed <= latest_due_valid;
         commit_pending <= 1'b1;
       end else if (commit_complete) begin
         commit_pending <= 1'b0;

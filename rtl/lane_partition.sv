@@ -13,6 +13,7 @@ module lane_partition
   input  logic [31:0]             cfg_data,
   input  logic                    cfg_commit,
   input  logic [13:0]             cfg_commit_index,
+  input  logic                    cfg_commit_any,
 
   input  logic                    seq_start,
   input  logic [13:0]             seq_index,
@@ -68,6 +69,7 @@ module lane_partition
   logic [31:0] cfg_data_q;
   logic        cfg_commit_q;
   logic [13:0] cfg_commit_index_q;
+  logic        cfg_commit_any_q;
   logic        seq_start_q;
   logic [13:0] seq_index_q;
   logic        seq_hold_q;
@@ -82,6 +84,7 @@ module lane_partition
       cfg_addr_q <= '0;
       cfg_commit_q <= 1'b0;
       cfg_commit_index_q <= '0;
+      cfg_commit_any_q <= 1'b0;
       seq_start_q <= 1'b0;
       seq_index_q <= '0;
       seq_hold_q <= 1'b0;
@@ -94,6 +97,7 @@ module lane_partition
       cfg_addr_q <= cfg_addr;
       cfg_commit_q <= cfg_commit;
       cfg_commit_index_q <= cfg_commit_index;
+      cfg_commit_any_q <= cfg_commit_any;
       seq_start_q <= seq_start;
       seq_index_q <= seq_index;
       seq_hold_q <= seq_hold;
@@ -265,7 +269,7 @@ module lane_partition
     .cfg_data         (cfg_data_q),
     .cfg_commit       (cfg_commit_q),
     .cfg_commit_index (cfg_commit_index_q),
-    .history_empty    (!stat_due_valid),
+    .cfg_commit_any   (cfg_commit_any_q),
     .commit_beams     (walk_commit),
     .filter_start     (filter_start),
     .filter_index     (filter_index),

@@ -10,7 +10,7 @@ module partition_config
   input  logic [31:0]                 cfg_data,
   input  logic                        cfg_commit,
   input  logic [13:0]                 cfg_commit_index,
-  input  logic                        history_empty,
+  input  logic                        cfg_commit_any,
 
   input  logic                        commit_beams,
   input  logic                        filter_start,
@@ -147,15 +147,43 @@ module partition_config
   end
 
   // taps and coefficients wait for the filter of the commit output
-  logic        commit_pending;
-  logic        commit_any;
-  logic [13:0] commit_index;
-  logic        commit_in_window;
-  logic        commit_load;
+  logic [255:0] held_taps;
+  logic [95:0]  held_coefficients;
+  logic [2:0]   held_shift;
+  logic         commit_pending;
+  logic         commit_any;
+  logic [13:0]  commit_index;
+  logic         commit_in_window;
+  logic         commit_load;
+  logic         held_clk;
 
-  // a commit that arrives before any frame was accepted has no index to wait for
+  // the held set takes the shadows once per commit, so later shadow writes
+  // never reach a set that is still waiting for its filter run
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (cfg_commit),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_taps <= '0;
+      held_coefficients <= '0;
+      held_shift <= '0;
+    end else begin
+      held_taps <= shadow_taps;
+      held_coefficients <= shadow_coefficients;
+      held_shift <= shadow_shift;
+    end
+  end
+
+  // cfg_commit_any alone marks the commit as complete, so a set still held
+  // loads at the next run whatever its index. A new commit over a set that
+  // was never loaded moves that set into the active copy at once.
   assign commit_in_window = 14'(filter_index - commit_index) < 14'h2000;
-  assign commit_load = filter_start && commit_pending && (commit_any || commit_in_window);
+  assign commit_load = (filter_start && commit_pending && (commit_any || cfg_commit_any || commit_in_window))
+                    || (cfg_commit && commit_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,11 +192,13 @@ module partition_config
       commit_index <= '0;
     end else if (cfg_commit) begin
       commit_pending <= 1'b1;
-      commit_any <= history_empty;
+      commit_any <= cfg_commit_any;
       commit_index <= cfg_commit_index;
     end else if (commit_load) begin
       commit_pending <= 1'b0;
       commit_any <= 1'b0;
+    end else if (cfg_commit_any && commit_pending) begin
+      commit_any <= 1'b1;
     end
   end
 
@@ -185,9 +215,9 @@ module partition_config
       coefficients <= '0;
       xtalk_shift <= '0;
     end else begin
-      taps <= shadow_taps;
-      coefficients <= shadow_coefficients;
-      xtalk_shift <= shadow_shift;
+      taps <= held_taps;
+      coefficients <= held_coefficients;
+      xtalk_shift <= held_shift;
     end
   end
 
