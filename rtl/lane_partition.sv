@@ -177,14 +177,12 @@ module lane_partition
 
   // frames into the raw history
   logic        hw_valid;
-  logic [3:0]  hw_element;
+  logic [2:0]  hw_pair;
   logic [15:0] hw_index;
-  logic [31:0] hw_data;
+  logic [63:0] hw_data;
   logic        hw_ready;
   logic        tag_open;
-  logic [15:0] tag_open_index;
   logic        tag_accept;
-  logic [15:0] tag_accept_index;
   logic        frame_accepted;
   logic [15:0] frame_index;
   logic        check_error;
@@ -193,20 +191,19 @@ module lane_partition
   frame_unpack u_frame_unpack (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_pop         (fifo_pop),
     .fifo_peer_reset  (fifo_peer_reset),
     .lane_locked      (locked_core),
     .hw_valid         (hw_valid),
-    .hw_element       (hw_element),
+    .hw_pair          (hw_pair),
     .hw_index         (hw_index),
     .hw_data          (hw_data),
     .hw_ready         (hw_ready),
     .tag_open         (tag_open),
-    .tag_open_index   (tag_open_index),
     .tag_accept       (tag_accept),
-    .tag_accept_index (tag_accept_index),
     .frame_accepted   (frame_accepted),
     .frame_index      (frame_index),
     .check_error      (check_error),
@@ -224,14 +221,12 @@ module lane_partition
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .hw_valid         (hw_valid),
-    .hw_element       (hw_element),
+    .hw_pair          (hw_pair),
     .hw_index         (hw_index),
     .hw_data          (hw_data),
     .hw_ready         (hw_ready),
     .tag_open         (tag_open),
-    .tag_open_index   (tag_open_index),
     .tag_accept       (tag_accept),
-    .tag_accept_index (tag_accept_index),
     .hr_valid         (hr_valid),
     .hr_addr          (hr_addr),
     .hr_index         (hr_index),

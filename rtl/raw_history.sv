@@ -3,14 +3,12 @@ module raw_history (
   input          rst_n,
   input          scan_en,
   input          hw_valid,
-  input  [3:0]   hw_element,
+  input  [2:0]   hw_pair,
   input  [15:0]  hw_index,
-  input  [31:0]  hw_data,
+  input  [63:0]  hw_data,
   output         hw_ready,
   input          tag_open,
-  input  [15:0]  tag_open_index,
   input          tag_accept,
-  input  [15:0]  tag_accept_index,
   input          hr_valid,
   input  [7:0]   hr_addr,
   input  [15:0]  hr_index,
@@ -20,7 +18,6 @@ module raw_history (
 
   logic [7:0]  write_addr;
   logic [63:0] write_mask;
-  logic [1:0]  bank_write;
   logic [1:0]  bank_enable;
   logic [7:0]  bank_addr;
   logic [63:0] tag_valid;
@@ -32,13 +29,11 @@ module raw_history (
   logic        odd_ok;
   logic [3:0]  tag_ok_q;
 
-  // sample writes, a read takes the cycle
+  // sample writes to both banks at once, a read takes the cycle
   assign hw_ready = ~hr_valid;
-  assign write_addr = {hw_element[2:0], hw_index[5:1]};
+  assign write_addr = {hw_pair, hw_index[5:1]};
   assign write_mask = hw_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-  assign bank_write[0] = hw_valid & ~hw_element[3];
-  assign bank_write[1] = hw_valid & hw_element[3];
-  assign bank_enable = hr_valid ? 2'b11 : bank_write;
+  assign bank_enable = {2{hr_valid | hw_valid}};
   assign bank_addr = hr_valid ? hr_addr : write_addr;
 
   // elements 0 to 7 in bank 0, 8 to 15 in bank 1
@@ -49,13 +44,13 @@ module raw_history (
       .enable (bank_enable[bank]),
       .write  (~hr_valid),
       .addr   (bank_addr),
-      .wdata  ({hw_data, hw_data}),
+      .wdata  ({2{hw_data[32*bank+31:32*bank]}}),
       .wmask  (write_mask),
       .rdata  (hr_data[64*bank+63:64*bank])
     );
   end
 
-  // slot tags, clocked only when a frame opens or is accepted
+  // slot tags, clocked only when a frame is written out or accepted
   logic tag_clk;
   logic block_clk;
 
@@ -78,16 +73,16 @@ module raw_history (
       tag_valid <= '0;
     end else begin
       if (tag_open) begin
-        tag_valid[tag_open_index[5:0]] <= 1'b0;
+        tag_valid[hw_index[5:0]] <= 1'b0;
       end
       if (tag_accept) begin
-        tag_valid[tag_accept_index[5:0]] <= 1'b1;
+        tag_valid[hw_index[5:0]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge block_clk) begin
-    tag_block[tag_accept_index[5:0]] <= tag_accept_index[15:6];
+    tag_block[hw_index[5:0]] <= hw_index[15:6];
   end
 
   // tag lookup, aligned with the registered read data
