@@ -149,9 +149,10 @@ module lane_partition
   );
 
   // lane state in the core clock
-  logic locked_core;
-  logic code_error_toggle_core;
-  logic code_error_toggle_seen;
+  logic       locked_core;
+  logic       code_error_toggle_core;
+  logic       code_error_toggle_seen;
+  logic [1:0] code_error_pending;
 
   sync_2ff u_locked_sync (
     .clk   (clk_core),
@@ -167,11 +168,18 @@ module lane_partition
     .q     (code_error_toggle_core)
   );
 
+  // A toggle change counts only once fifo_peer_reset has stayed low for three
+  // cycles, because the lane reset pin raises fifo_peer_reset at most two
+  // cycles after the toggle that it clears (both paths within 5 ns, plus a
+  // cycle of synchronizer resolution), and after a core reset fifo_peer_reset
+  // stays high for three cycles, one more than the toggle synchronizer needs.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       code_error_toggle_seen <= 1'b0;
+      code_error_pending <= '0;
     end else begin
       code_error_toggle_seen <= code_error_toggle_core;
+      code_error_pending <= {code_error_pending[0], code_error_toggle_core ^ code_error_toggle_seen} & {2{~fifo_peer_reset}};
     end
   end
 
@@ -601,7 +609,7 @@ module lane_partition
       stat_event <= '0;
     end else begin
       stat_locked <= locked_core;
-      stat_event[0] <= code_error_toggle_core ^ code_error_toggle_seen;
+      stat_event[0] <= code_error_pending[1] & ~fifo_peer_reset;
       stat_event[1] <= check_error;
       stat_event[2] <= overflow_event;
       stat_event[3] <= underflow;
