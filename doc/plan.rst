@@ -100,10 +100,14 @@ Raw history. Bank ``e >> 3`` holds element e. Word address
 e, the even index in bits 31:0 and the odd one in bits 63:32, each as
 ``{I[15:0], Q[15:0]}``. 8 elements x 32 words fill 256 words. A write uses the
 bit mask for its half. Each of the 64 slots ``i & 63`` has a tag: a valid bit
-and index bits 15:6, held in flops. ``frame_unpack`` clears the tags of a
-frame's slot when the frame's index is parsed and sets it when the frame is
-accepted, 4 cycles after its check byte, so a frame lost half-way never shows
-partial data.
+and index bits 15:6, held in flops. ``frame_unpack`` collects a frame's 16
+samples in a frame buffer of 16 words, each behind its own clock gate, and
+writes nothing before the check byte has matched. Four cycles after the check
+byte it clears the tag of the frame's slot, writes the buffer in 8 cycles
+(elements e and e+8 into the two banks at once) and then sets the tag. A lost
+frame therefore writes nothing, and its own samples read as zero because its
+slot still holds the tag of index i-64. The byte stream is held from the check
+byte to the end of the write-out.
 
 VE store. VE v lives in bank ``v >> 5`` at address ``slot * 16 + (v & 31) >> 1``
 with slot = output index mod 16, even v in bits 31:0. Each slot's tag holds a
@@ -121,7 +125,9 @@ These are the boundaries between the partition's units. All are on
 locked; an invalid code group or a disparity error while locked is passed as
 ``byte_k = 1, byte_data = 0x00``. ``lane_rx`` also gives ``locked`` (level)
 and ``code_error_toggle``, which flips at each code error while locked. Both
-cross to ``clk_core`` through ``sync_2ff``.
+cross to ``clk_core`` through ``sync_2ff``. A reset on either side can move
+the toggle as seen in ``clk_core``, so a change counts as a code error only
+once ``fifo_peer_reset`` has stayed low for three cycles.
 
 ``elastic_buffer`` to ``frame_unpack``: ``fifo_valid``, ``fifo_data[8:0]``
 (bit 8 is K), ``fifo_pop``, ``fifo_peer_reset`` (the lane side is in reset as
@@ -131,12 +137,12 @@ synchronizer and then clears the local pointer synchronously, blocks
 transfers and, on the core side, tells ``frame_unpack`` to abandon its frame.
 The buffer leaves reset only when both sides are out of reset.
 
-``frame_unpack`` to ``raw_history``: ``hw_valid``, ``hw_element[3:0]``,
-``hw_index[15:0]``, ``hw_data[31:0]``, ``hw_ready``; ``tag_open``,
-``tag_open_index[15:0]``; ``tag_accept``, ``tag_accept_index[15:0]``. A write
-waits while ``hw_ready`` is low, and ``frame_unpack`` then stops popping the
-buffer. Events to ``lane_partition``: ``frame_accepted`` with
-``frame_index[15:0]`` (at the same time as ``tag_accept``), ``check_error``,
+``frame_unpack`` to ``raw_history``: ``hw_valid``, ``hw_pair[2:0]`` (elements
+e and e+8), ``hw_index[15:0]``, ``hw_data[63:0]`` (element e+8 in 63:32),
+``hw_ready``; ``tag_open`` and ``tag_accept`` for the slot of ``hw_index``. A
+write waits while ``hw_ready`` is low. Events to ``lane_partition``:
+``frame_accepted`` with ``frame_index[15:0]`` (at the same time as
+``tag_accept``, the cycle after the last write), ``check_error``,
 ``underflow``.
 
 ``matched_filter`` to ``raw_history``: ``hr_valid``, ``hr_addr[7:0]`` (the
@@ -433,6 +439,10 @@ gain.
      - taps, coefficients, shift
      - 355
      - ``commit_load``
+   * - ``frame_unpack``
+     - frame buffer, one gate per element (16)
+     - 16 x 32
+     - a payload byte of that element
    * - ``raw_history``
      - slot blocks
      - 640
