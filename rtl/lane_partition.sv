@@ -153,9 +153,10 @@ module lane_partition
   );
 
   // lane state in the core clock
-  logic locked_core;
-  logic code_error_toggle_core;
-  logic code_error_toggle_seen;
+  logic       locked_core;
+  logic       code_error_toggle_core;
+  logic       code_error_toggle_seen;
+  logic [1:0] code_error_pending;
 
   sync_2ff u_locked_sync (
     .clk   (clk_core),
@@ -171,24 +172,29 @@ module lane_partition
     .q     (code_error_toggle_core)
   );
 
+  // A toggle change counts only once fifo_peer_reset has stayed low for three
+  // cycles, because the lane reset pin raises fifo_peer_reset at most two
+  // cycles after the toggle that it clears (both paths within 5 ns, plus a
+  // cycle of synchronizer resolution), and after a core reset fifo_peer_reset
+  // stays high for three cycles, one more than the toggle synchronizer needs.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       code_error_toggle_seen <= 1'b0;
+      code_error_pending <= '0;
     end else begin
       code_error_toggle_seen <= code_error_toggle_core;
+      code_error_pending <= {code_error_pending[0], code_error_toggle_core ^ code_error_toggle_seen} & {2{~fifo_peer_reset}};
     end
   end
 
   // frames into the raw history
   logic        hw_valid;
-  logic [3:0]  hw_element;
+  logic [2:0]  hw_pair;
   logic [15:0] hw_index;
-  logic [31:0] hw_data;
+  logic [63:0] hw_data;
   logic        hw_ready;
   logic        tag_open;
-  logic [15:0] tag_open_index;
   logic        tag_accept;
-  logic [15:0] tag_accept_index;
   logic        frame_accepted;
   logic [15:0] frame_index;
   logic        check_error;
@@ -197,20 +203,19 @@ module lane_partition
   frame_unpack u_frame_unpack (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
     .fifo_pop         (fifo_pop),
     .fifo_peer_reset  (fifo_peer_reset),
     .lane_locked      (locked_core),
     .hw_valid         (hw_valid),
-    .hw_element       (hw_element),
+    .hw_pair          (hw_pair),
     .hw_index         (hw_index),
     .hw_data          (hw_data),
     .hw_ready         (hw_ready),
     .tag_open         (tag_open),
-    .tag_open_index   (tag_open_index),
     .tag_accept       (tag_accept),
-    .tag_accept_index (tag_accept_index),
     .frame_accepted   (frame_accepted),
     .frame_index      (frame_index),
     .check_error      (check_error),
@@ -228,14 +233,12 @@ module lane_partition
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .hw_valid         (hw_valid),
-    .hw_element       (hw_element),
+    .hw_pair          (hw_pair),
     .hw_index         (hw_index),
     .hw_data          (hw_data),
     .hw_ready         (hw_ready),
     .tag_open         (tag_open),
-    .tag_open_index   (tag_open_index),
     .tag_accept       (tag_accept),
-    .tag_accept_index (tag_accept_index),
     .hr_valid         (hr_valid),
     .hr_addr          (hr_addr),
     .hr_index         (hr_index),
@@ -623,7 +626,7 @@ module lane_partition
       stat_event <= '0;
     end else begin
       stat_locked <= locked_core;
-      stat_event[0] <= code_error_toggle_core ^ code_error_toggle_seen;
+      stat_event[0] <= code_error_pending[1] & ~fifo_peer_reset;
       stat_event[1] <= check_error;
       stat_event[2] <= overflow_event;
       stat_event[3] <= underflow;
