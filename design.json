@@ -114,7 +114,11 @@
       "+test=config",
       "+test=dead_lane",
       "+test=lost_last_frame",
-      "+test=gain_ramp"
+      "+test=gain_ramp",
+      "+test=commit_early",
+      "+test=commit_unlocked",
+      "+test=commit_relock",
+      "+test=commit_skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,7 @@ FAULT_LOCK = 4
 FAULT_MISSING = 5
 FAULT_RESET = 6
 FAULT_DEAD = 7
+FAULT_HELD = 10
 INDEX_PARSED = (FAULT_CHECK, FAULT_CODE, FAULT_RESET)
 
 # flag groups of FLAGS
@@ -253,6 +254,9 @@ class Registers:
         elif address == 0x00B:
             self.out_shift = data & 0xF
         elif address == 0x00C:
+            if self.commit_pending:
+                self.flags |= CFG_DROPPED_BIT
+                return 'dropped'
             return 'commit'
         elif 0x100 <= address <= 0x10E:
             if self.commit_pending:
@@ -362,6 +366,8 @@ class Partition:
         self.ve_peak = 0
 
     def frame(self, index, fault, samples, time, tap_config_for, start):
+        if fault == FAULT_HELD:
+            fault = FAULT_MISSING
         if fault in INDEX_PARSED:
             self.raw.open(index)
         if fault != FAULT_NONE:
@@ -539,8 +545,21 @@ def run_epoch(lanes, firsts, positions, registers_list, events, channels, overru
     decided = False
     beam_active = beam_shadow
     events_by_output = {}
-    for output, address, data in events:
-        events_by_output.setdefault(output, []).append((address, data))
+    early_by_output = {}
+    for event in events:
+        output, address, data = event[:3]
+        if len(event) > 3 and event[3]:
+            early_by_output.setdefault(output, []).append((address, data))
+        else:
+            events_by_output.setdefault(output, []).append((address, data))
+    pending_output = None
+
+    def apply_write(m, address, data):
+        nonlocal pending_output
+        if registers.write(address, data) == 'commit':
+            tap_configs.append((output_add(m, 1), registers.tap_config()))
+            registers.commit_pending = True
+            pending_output = output_add(m, 1)
 
     for position in positions:
         for p in range(PARTITIONS):
@@ -553,12 +572,21 @@ def run_epoch(lanes, firsts, positions, registers_list, events, channels, overru
         if not decided or not registers.control:
             continue
 
-        locked_now = [locked[p] and position >= first_positions[p] for p in range(PARTITIONS)]
+        locked_now = [locked[p] and position >= first_positions[p] and lanes[p][position][1] != FAULT_HELD
+                      for p in range(PARTITIONS)]
         while True:
             m = next_start
             ready, late = start_condition(partitions, locked_now, m)
             if ready is None:
                 break
+
+            # accesses behind a wait for a frame of due index m fall before output m starts, while an
+            # earlier commit may still be pending
+            for address, data in early_by_output.get(m, []):
+                apply_write(m, address, data)
+            if pending_output is not None and output_at_or_after(m, pending_output):
+                registers.commit_pending = False
+                pending_output = None
             check_start(partitions, ready, m, locked_now, overruns_possible)
             late_lanes.update(late)
 
@@ -591,11 +619,8 @@ def run_epoch(lanes, firsts, positions, registers_list, events, channels, overru
                     assert expected == data, 'read of 0x%03x gives 0x%x' % (address - READ_BASE, expected)
                     epoch.reads.append((m, address - READ_BASE, data))
                 else:
-                    if registers.write(address, data) == 'commit':
-                        tap_configs.append((output_add(m, 1), registers.tap_config()))
-                        registers.commit_pending = True
+                    apply_write(m, address, data)
                     beam_shadow = registers.beam_config()
-            registers.commit_pending = False
             next_start = output_add(m, 1)
 
     epoch.partitions = partitions
@@ -655,7 +680,7 @@ def expected_flags(epoch, lanes, firsts, positions, overruns_possible=False):
             flags_set |= 1 << (CODE_ERR + p)
         if FAULT_CHECK in faults:
             flags_set |= 1 << (CHECK_ERR + p)
-        if faults <= {FAULT_NONE, FAULT_MISSING, FAULT_DEAD}:
+        if faults <= {FAULT_NONE, FAULT_MISSING, FAULT_DEAD, FAULT_HELD}:
             flags_clear |= (1 << (CODE_ERR + p)) | (1 << (CHECK_ERR + p))
         flags_clear |= 1 << (OVERFLOW + p)
         if not faults & {FAULT_LOCK, FAULT_RESET}:

@@ -17,6 +17,8 @@ NEVER = 0xFFFFFFFF
 FAULT_IDLE = 8
 FAULT_RELOCK = 9
 WAIT_ADDRESS = 0xFFE
+STATUS_ADDRESS = 0xFFD
+FAULT_HELD = 10
 
 XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
 XTALK_SHIFT = 1
@@ -269,9 +271,12 @@ def model_events(events):
         if address == WAIT_ADDRESS:
             moved_to[output] = model.due_index(data)
             continue
+        if address == STATUS_ADDRESS:
+            continue
         if output in moved_to:
             assert address in (0x00C,) or 0x100 <= address <= 0x10E, 'access 0x%03x behind a wait' % address
-            output = moved_to[output]
+            result.append((moved_to[output], address, data, True))
+            continue
         result.append((output, address, data))
     return result
 
@@ -458,6 +463,65 @@ def build_cases(channels, seed):
     ]
     cases['gain_ramp'] = plain('gain_ramp', 12000, 68, [12002] * 4, registers=gain_registers,
                                events=gain_events, amplitude=2600.0, pinned=pinned)
+    cases.update(commit_cases(plain, codes, out_shift))
+    return cases
+
+
+# directed runs of the configuration commit
+
+def tap_writes(codes, rotation, xtalk_scale, shift=None):
+    accesses = []
+    for k in range(model.CODES):
+        taps = code_taps(codes[k], rotation=rotation + k)
+        accesses += [(0x100 + 2 * k, taps & 0xFFFFFFFF), (0x101 + 2 * k, taps >> 32)]
+    for n, pair in enumerate(model.XTALK_ORDER):
+        accesses.append((0x108 + n, round(XTALK[pair] * xtalk_scale * (1 << 14)) & 0xFFFF))
+    if shift is not None:
+        accesses.append((0x10E, shift))
+    return accesses
+
+
+def at(output, accesses):
+    return [(output, address, data) for address, data in accesses]
+
+
+# STATUS bit 5 (commit pending) must read 0
+STATUS_DONE = (STATUS_ADDRESS, 0x0020_0000)
+
+
+def commit_cases(plain, codes, out_shift):
+    cases = {}
+
+    # The lanes lock on idles before the register list, whose COMMIT then has no due index, and frames
+    # start at 40000, far from output 0. A second commit at 10003 must be taken, so mc is 10004.
+    early_events = [(10002,) + STATUS_DONE]
+    early_events += at(10003, tap_writes(codes, 5, -0.6) + [(0x00C, 1)])
+    cases['commit_early'] = plain('commit_early', 40000, 36, [40000] * 4, out_shift=out_shift,
+                                  events=early_events)
+
+    # Lane 1 is held in reset over frames 14008 to 14019. The commit at 3502 completes without it, then
+    # other taps are written without a commit, and lane 1 comes back at 14020 with the committed set.
+    held = {(1, index): FAULT_HELD for index in range(14008, 14020)}
+    unlocked_events = at(3502, tap_writes(codes, 5, -0.6, shift=2) + [(0x00C, 1)])
+    unlocked_events += [(3504,) + STATUS_DONE] + at(3504, tap_writes(codes, 9, 0.5))
+    cases['commit_unlocked'] = plain('commit_unlocked', 14000, 40, [14002] * 4, out_shift=out_shift,
+                                     faults=held, events=unlocked_events)
+
+    # Lane 2 fails the check byte of frames 15016 to 15018, so it never runs 3754 = mc1 before its reset,
+    # held over 15019 and 15020. The second commit (mc2 = 3755) reaches it in reset, and its first run
+    # after relock, at frame 15021, is for 3754 with the first commit's taps.
+    relock = {(2, index): model.FAULT_CHECK for index in range(15016, 15019)}
+    relock.update({(2, index): FAULT_HELD for index in (15019, 15020)})
+    relock_events = at(3753, tap_writes(codes, 5, -0.6) + [(0x00C, 1)])
+    relock_events += [(3754,) + STATUS_DONE] + at(3754, tap_writes(codes, 9, 0.5, shift=0) + [(0x00C, 1)])
+    cases['commit_relock'] = plain('commit_relock', 15000, 40, [15002] * 4, out_shift=out_shift,
+                                   faults=relock, events=relock_events)
+
+    # Lane 0 leads by 16 code groups. The commit at 4002 gives mc1 = 4003, and a second one right after
+    # lane 0 has accepted 16015 meets the first still pending, so it is dropped.
+    skew_events = at(4002, tap_writes(codes, 5, -0.6) + [(0x00C, 1), (WAIT_ADDRESS, 16015), (0x00C, 1)])
+    cases['commit_skew'] = plain('commit_skew', 16000, 40, [16002] * 4, out_shift=out_shift,
+                                 events=skew_events)
     return cases
 
 

@@ -266,6 +266,8 @@ module atrato_tb;
       pulse_ping();
     end else if (addr == 12'hFFE) begin
       wait_accepted(int'(data));
+    end else if (addr == 12'hFFD) begin
+      expect_read(12'h002, {16'h0, data[31:16]}, {16'h0, data[15:0]}, {where, ": STATUS"});
     end else if (addr[11]) begin
       host.access(0, {1'b0, addr[10:0]}, '0, value, done);
       if (!done)
@@ -418,6 +420,8 @@ module atrato_tb;
       rx_ppm = '{5000, -5000, 2000, -3000};
       rx_skew = '{0, 16, 6, 11};
     end
+    if (test_name == "commit_skew")
+      rx_skew = '{0, 16, 16, 16};
     for (int n = 0; n < 4; n++)
       rx_period_ns[n] = GROUP_NS / (1.0 + rx_ppm[n] * 1.0e-6);
     measure = (test_name == "workload");
@@ -877,6 +881,81 @@ module atrato_tb;
     end
   endtask
 
+  // commit runs
+
+  // The lanes lock on idles and the register list, with its COMMIT, follows
+  // while they are locked and before the first frame.
+  task automatic lock_ahead_of_registers();
+    logic [31:0] value;
+    realtime start_time;
+    lane0.time_base += 40000.0;
+    lane1.time_base += 40000.0;
+    lane2.time_base += 40000.0;
+    lane3.time_base += 40000.0;
+    rst_rx_n = '1;
+    #2000.0;
+    host.read(12'h002, value);
+    if (value[3:0] != 4'hF)
+      fail($sformatf("STATUS 0x%08h before the register list, expected all four lanes locked", value));
+    start_time = $realtime;
+    perform_registers(start_time);
+    if ($realtime > lane0.time_base - 1000.0)
+      fail("register list not done ahead of the first frame");
+  endtask
+
+  // Fault 10 holds rst_rxN_n low from the slot of the first held frame to 10
+  // code groups before the next frame that is sent. The lane is therefore
+  // still locked when the output of the frame ahead starts, about 15 code
+  // groups after its check byte, and still in reset when the output of the
+  // last held frame starts, but locks again ahead of the next frame.
+  task automatic hold_lane(input int n);
+    int fault;
+    int row;
+    int last;
+    realtime assert_time;
+    realtime release_time;
+    realtime frame_start;
+    row = 0;
+    while (row < frame_count) begin
+      case (n)
+        0: fault = int'(lane0.frames[row][535:528]);
+        1: fault = int'(lane1.frames[row][535:528]);
+        2: fault = int'(lane2.frames[row][535:528]);
+        default: fault = int'(lane3.frames[row][535:528]);
+      endcase
+      if (fault != 10) begin
+        row++;
+        continue;
+      end
+      last = row;
+      while (last + 1 < frame_count && ((n == 0 && int'(lane0.frames[last + 1][535:528]) == 10) ||
+                                        (n == 1 && int'(lane1.frames[last + 1][535:528]) == 10) ||
+                                        (n == 2 && int'(lane2.frames[last + 1][535:528]) == 10) ||
+                                        (n == 3 && int'(lane3.frames[last + 1][535:528]) == 10)))
+        last++;
+      frame_start = lane0.time_base + row * FRAME_NS + rx_skew[n] * GROUP_NS;
+      assert_time = frame_start;
+      release_time = frame_start + (last + 1 - row) * FRAME_NS - 10 * rx_period_ns[n];
+      if (assert_time > $realtime)
+        #(assert_time - $realtime);
+      rst_rx_n[n] = 0;
+      $display("%t lane %0d held in reset over frames %0d to %0d", $realtime, n,
+               (first_frame + row) & 65535, (first_frame + last) & 65535);
+      #(release_time - $realtime);
+      rst_rx_n[n] = 1;
+      row = last + 1;
+    end
+  endtask
+
+  task automatic hold_lanes();
+    fork
+      hold_lane(0);
+      hold_lane(1);
+      hold_lane(2);
+      hold_lane(3);
+    join
+  endtask
+
   // lane resets released in the idle gap before the first accepted frame
   task automatic release_lane(input int n, input int first);
     realtime release_time;
@@ -1317,11 +1396,14 @@ module atrato_tb;
     @(posedge clk_reg);
     expect_read(12'h000, 32'hFFFF_FFFF, ID_VALUE, "ID");
     check_reset_values(1, "after reset");
-    perform_registers($realtime);
+    if (test_name != "commit_early")
+      perform_registers($realtime);
     stream_running = 1;
     bench_phase = PHASE_STREAM;
 
     setup_lanes();
+    if (test_name == "commit_early")
+      lock_ahead_of_registers();
     end_time = lane0.time_base + (frame_count + 1) * FRAME_NS + 20 * GROUP_NS;
     deadline = end_time + 2.0 * 4.0 * FRAME_NS + 50000.0;
     fork
@@ -1332,6 +1414,7 @@ module atrato_tb;
         restart(0);
       if (test_name == "reset_all")
         restart(1);
+      hold_lanes();
     join_none
 
     while (!all_expected_done() && $realtime < end_time + 4.0 * FRAME_NS)

@@ -17,6 +17,7 @@ module lane_driver (
   localparam int FAULT_DEAD = 7;
   localparam int FAULT_IDLE = 8;
   localparam int FAULT_RELOCK = 9;
+  localparam int FAULT_HELD = 10;
 
   localparam int MAX_FRAMES = 1024;
 
@@ -260,7 +261,7 @@ module lane_driver (
       if (relock_count == 0)
         -> relock_missed;
       relock_count = -1;
-      if (frame_fault == FAULT_MISSING || frame_fault == FAULT_DEAD)
+      if (frame_fault == FAULT_MISSING || frame_fault == FAULT_DEAD || frame_fault == FAULT_HELD)
         in_frame = 0;
       if (frame_fault == FAULT_DEAD)
         dead = 1;
