@@ -386,8 +386,11 @@ A partition keeps the index of its next output. The first frame it accepts
 after ``rst_core_n`` sets it to ``floor(i / 4)`` for frame index i. The matched
 filter for output m runs when the partition accepts a frame whose index is at
 or after 4m+3 and m is at or after the next output; the next output then
-becomes m+1. The due index is ``(i - 3) >> 2`` of the newest accepted frame i. It runs after
-that frame's check byte. If frame 4m+3 itself is lost, the filter therefore runs
+becomes m+1. The due index is ``(i - 3) >> 2`` of the newest accepted frame i.
+The filter starts 8 core cycles after the partition reports the due index, so
+that a start decision or a commit index that the top takes from an older due
+index reaches the partition before it begins the next output. If frame 4m+3
+itself is lost, the filter therefore runs
 after the next accepted frame, which has already overwritten the raw history
 taps of the oldest samples: taps overwritten by then read as zero. When one
 frame makes several outputs due at once, only the newest of them is computed;
@@ -566,17 +569,22 @@ registers, which are loaded from the written shadows:
 * ``PROJ``, ``FAN_*`` and ``ELEM`` are committed by every partition in the cycle
   in which an output starts, so a write changes whole output samples.
 * ``TAPS``, ``XTALK`` and ``XTALK_SHIFT`` are committed by a write to
-  ``COMMIT``. The top picks a commit output index ``mc = D + 1``, D being the
-  latest due index of any partition (or the next output to start, before any
-  partition has reported one), and every partition loads its shadows when it
-  starts the matched filter of an output at or after mc. ``STATUS`` bit 5 is
-  set from the ``COMMIT`` write until every locked partition's newest index is
-  at or after mc. Writes to ``TAPS``, ``XTALK`` or ``XTALK_SHIFT`` while the
-  commit is pending are ignored and set ``CFG_DROPPED``. A partition
-  that has accepted no frame since ``rst_core_n`` when the commit reaches it
-  loads the shadows at its next matched filter run, whatever mc is. A lane
-  that is not locked when the commit completes loads the shadows it holds at
-  its next matched filter run.
+  ``COMMIT``. Every partition copies these shadows into a held set when the
+  commit reaches it, so later writes never change a committed set. The top
+  picks a commit output index ``mc = D + 1``, D being the latest due index of
+  any partition, and every partition loads the held set when it starts the
+  matched filter of an output at or after mc. A ``COMMIT`` written before any
+  partition has reported a due index since ``rst_core_n`` has no index, and
+  every partition loads the held set at its first matched filter run.
+  ``STATUS`` bit 5 is set from the ``COMMIT`` write until every locked
+  partition's newest index is at or after mc, or for a commit without index
+  until every locked partition has reported a newest index. Writes to
+  ``TAPS``, ``XTALK``, ``XTALK_SHIFT`` or ``COMMIT`` while the commit is
+  pending are ignored and set ``CFG_DROPPED``. A partition that has not
+  loaded the held set when the commit completes (its lane was not locked)
+  loads it at its next matched filter run, whatever that output is, and if
+  the next commit reaches it first it loads the held set at once and holds
+  the new one.
 
 Lanes therefore always apply taps and coefficients to the same outputs.
 
@@ -644,6 +652,11 @@ ports are registered inside the partition at both ends.
      - in
      - 1, 14
      - commit request pulse and mc
+   * - ``cfg_commit_any``
+     - in
+     - 1
+     - with ``cfg_commit``, a commit without index; alone, the pending commit
+       has completed
    * - ``seq_start``, ``seq_index``
      - in
      - 1, 14
