@@ -114,7 +114,10 @@
       "+test=config",
       "+test=dead_lane",
       "+test=lost_last_frame",
-      "+test=gain_ramp"
+      "+test=gain_ramp",
+      "+test=lost_index",
+      "+test=start_in_frame",
+      "+test=code_error_reset"
     ]
   },
   "spec": "doc/interface.rst",

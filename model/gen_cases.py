@@ -16,7 +16,15 @@ NEVER = 0xFFFFFFFF
 # lane file faults and event accesses that only the testbench knows
 FAULT_IDLE = 8
 FAULT_RELOCK = 9
+FAULT_INDEX = 10
+FAULT_START_INSIDE = 11
 WAIT_ADDRESS = 0xFFE
+
+# the lane of the code errors and resets that code_error_reset adds
+CODE_ERROR_LANE = 1
+
+# frame position of the K27.7 of fault 11, the low byte of element 5's Q
+FAULT_START_INSIDE_POSITION = 26
 
 XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
 XTALK_SHIFT = 1
@@ -254,7 +262,8 @@ def write_case(root, name, case, epochs, channels, seed):
 def model_fault(fault):
     # an idle inside the payload loses the frame after its index, as a check byte error does, and a lane
     # that relocks too late for the start of frame never parses it
-    return {FAULT_IDLE: model.FAULT_CHECK, FAULT_RELOCK: model.FAULT_MISSING}.get(fault, fault)
+    return {FAULT_IDLE: model.FAULT_CHECK, FAULT_RELOCK: model.FAULT_MISSING, FAULT_INDEX: model.FAULT_CHECK,
+            FAULT_START_INSIDE: model.FAULT_CHECK}.get(fault, fault)
 
 
 def model_lanes(lanes):
@@ -287,6 +296,19 @@ def idle_flags(lanes, flags_set, flags_clear):
     return flags_set, flags_clear
 
 
+def lost_frame_flags(lanes, flags_set, flags_clear):
+    # a wrong index byte and a K27.7 inside a frame are valid code groups, and only the wrong index fails
+    # the check byte for certain
+    for p, frames in enumerate(lanes):
+        faults = {fault for _, fault, _ in frames}
+        if faults & {FAULT_INDEX, FAULT_START_INSIDE}:
+            assert not faults & {model.FAULT_CODE, model.FAULT_LOCK, FAULT_IDLE}
+            flags_clear |= 1 << (model.CODE_ERR + p)
+        if FAULT_START_INSIDE in faults and FAULT_INDEX not in faults and model.FAULT_CHECK not in faults:
+            flags_set &= ~(1 << (model.CHECK_ERR + p))
+    return flags_set, flags_clear
+
+
 def simulate(case, channels, overruns_possible=False):
     lanes = model_lanes(case['lanes'])
     count = len(lanes[0])
@@ -303,8 +325,10 @@ def simulate(case, channels, overruns_possible=False):
         events = model_events(case['events']) if number == 0 else []
         epoch = model.run_epoch(lanes, firsts, positions, case['registers'], events, channels, overruns_possible)
         flags = model.expected_flags(epoch, lanes, firsts, positions, overruns_possible)
-        epoch.flags_set, epoch.flags_clear = idle_flags(case['lanes'], *flags)
+        epoch.flags_set, epoch.flags_clear = lost_frame_flags(case['lanes'], *idle_flags(case['lanes'], *flags))
         epochs.append(epoch)
+    if case.get('flags') is not None:
+        epochs[-1].flags_set, epochs[-1].flags_clear = case['flags']
     if reset_frame is not None:
         last = epochs[0].outputs[-1].m
         assert 4 * last + 3 <= reset_frame - 4, 'epoch 0 output %d may meet the reset' % last
@@ -458,7 +482,42 @@ def build_cases(channels, seed):
     ]
     cases['gain_ramp'] = plain('gain_ramp', 12000, 68, [12002] * 4, registers=gain_registers,
                                events=gain_events, amplitude=2600.0, pinned=pinned)
+
+    # Frame 13013 of lane 1 names 13005 in its low index byte and fails its check byte. Sample 13005 was
+    # accepted and lies in the taps of outputs 3253 to 3266, of which 3253 to 3257 are checked.
+    cases['lost_index'] = plain('lost_index', 13000, 32, [13002] * 4, out_shift=out_shift,
+                                faults={(1, 13013): FAULT_INDEX})
+    check_lost_frame(cases['lost_index'], 1, 13013)
+
+    # In frame 14013 of lane 2 a K27.7 stands in place of a payload byte, and the two bytes after it, element
+    # 6's I, name 14005, which lies in the taps of the same outputs.
+    named = (2, (6,), 14013, 14013, (14005, 0))
+    cases['start_in_frame'] = plain('start_in_frame', 14000, 32, [14002] * 4, out_shift=out_shift,
+                                    faults={(2, 14013): FAULT_START_INSIDE}, pinned=[named])
+    check_lost_frame(cases['start_in_frame'], 2, 14013)
+
+    # The testbench adds code errors and resets in lane CODE_ERROR_LANE. The run ends after a core reset
+    # with only that lane's CODE_ERR set, by the code error sent after the reset.
+    cases['code_error_reset'] = plain('code_error_reset', 15000, 24, [15002] * 4, out_shift=out_shift)
+    code_error = 1 << (model.CODE_ERR + CODE_ERROR_LANE)
+    cases['code_error_reset']['flags'] = (code_error, 0x07FFFFFF & ~code_error)
     return cases
+
+
+def check_lost_frame(case, lane, index):
+    # the slot named by the faulty frame holds frame index - 8, accepted, and in the taps of an output that
+    # the lost frame does not complete
+    frames = {frame[0]: frame for frame in case['lanes'][lane]}
+    fault = frames[index][1]
+    named = index - 8
+    if fault == FAULT_INDEX:
+        assert index & 0xFF >= 8, 'the low index byte of frame %d would borrow' % index
+    else:
+        element = (FAULT_START_INSIDE_POSITION - 3 + 1) // 4
+        assert frames[index][2][element][0] & 0xFFFF == named
+    assert index % 4 == 1 and frames[named][1] == model.FAULT_NONE
+    assert model.sample_at_or_after(named, max(case['firsts']))
+    assert 4 * ((index - 1) // 4) - 60 <= named
 
 
 def fill_reads(case, channels):

@@ -101,6 +101,13 @@ def test_lost_frame_reads_zero():
     assert first_ve(partition, 16) == (63, 0)
 
 
+def test_lost_frame_leaves_other_samples():
+    # frame 69 is lost after its index, and sample 61 of the same taps stays
+    partition = model.Partition(0)
+    feed(partition, [(i, model.FAULT_CHECK if i == 69 else model.FAULT_NONE) for i in range(72)])
+    assert first_ve(partition, 17) == (63, 0)
+
+
 def test_late_filter_loses_overwritten_taps():
     partition = model.Partition(0)
     feed(partition, [(i, model.FAULT_NONE) for i in range(67)])

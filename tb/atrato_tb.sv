@@ -1091,6 +1091,109 @@ module atrato_tb;
     end
   endtask
 
+  // code errors and resets of code_error_reset, all in lane 1
+  localparam int CODE_ERROR_LANE = 1;
+  localparam realtime RESET_NS = 600.0;
+  bit code_error_done = 0;
+
+  // code group of lane 1 counted from a start of frame, within one lane
+  // clock period
+  task automatic wait_lane_group(input int frame, input int group);
+    realtime target;
+    target = lane1.frame_time((frame - first_frame) & 65535) + (group + 1) * rx_period_ns[CODE_ERROR_LANE];
+    if (target < $realtime)
+      fail($sformatf("code_error_reset: group %0d of frame %0d already passed", group, frame));
+    else
+      #(target - $realtime);
+  endtask
+
+  function automatic bit code_error_flag(input logic [31:0] flags);
+    return flags[CODE_ERROR_LANE];
+  endfunction
+
+  // one code group outside the table among the idles, which must set CODE_ERR
+  task automatic send_code_error(input string when);
+    logic [31:0] flags;
+    lane1.idle_error = 1;
+    @(lane1.idle_error_sent);
+    #3000.0;
+    host.read(12'h003, flags);
+    $display("%t code error in lane %0d %s, FLAGS 0x%08h", $realtime, CODE_ERROR_LANE, when, flags);
+    if (!code_error_flag(flags))
+      fail($sformatf("code error %s: FLAGS 0x%08h, CODE_ERR of lane %0d clear", when, flags, CODE_ERROR_LANE));
+  endtask
+
+  task automatic clear_code_error(input string when);
+    logic [31:0] flags;
+    host.write(12'h003, 32'(1) << CODE_ERROR_LANE);
+    host.read(12'h003, flags);
+    if (code_error_flag(flags))
+      fail($sformatf("%s: FLAGS 0x%08h after writing 1 to CODE_ERR of lane %0d", when, flags, CODE_ERROR_LANE));
+  endtask
+
+  // No code group outside the table reaches the lane after the reset, so
+  // CODE_ERR must stay clear.
+  task automatic expect_no_code_error(input string which, input realtime release_time);
+    logic [31:0] flags;
+    logic [31:0] status;
+    realtime reads [0:1];
+    reads = '{3000.0, 8000.0};
+    for (int i = 0; i < 2; i++) begin
+      #(release_time + reads[i] - $realtime);
+      host.read(12'h003, flags);
+      $display("%t %s: FLAGS 0x%08h %0.1f us after the release", $realtime, which, flags,
+               ($realtime - release_time) / 1000.0);
+      if (code_error_flag(flags))
+        fail($sformatf("%s: FLAGS 0x%08h %0.1f us after the release, CODE_ERR of lane %0d set without a code error",
+                       which, flags, ($realtime - release_time) / 1000.0, CODE_ERROR_LANE));
+    end
+    host.read(12'h002, status);
+    if (!status[CODE_ERROR_LANE])
+      fail($sformatf("%s: STATUS 0x%08h, lane %0d not locked 8 us after the release", which, status,
+                     CODE_ERROR_LANE));
+  endtask
+
+  // Lane 1 takes a code error in the idles after frame F0+5 and one after
+  // F0+12, and a lane reset in the idles after F0+9, which completes no
+  // output, so the lane has relocked long before the next output starts.
+  // The core reset follows the last output, with the lanes idle.
+  task automatic code_error_reset_run();
+    realtime release_time;
+    wait_lane_group(first_frame + 5, 80);
+    send_code_error("in the idles");
+    clear_code_error("ahead of the lane reset");
+
+    wait_lane_group(first_frame + 9, 74);
+    rst_rx_n[CODE_ERROR_LANE] = 0;
+    #(RESET_NS);
+    rst_rx_n[CODE_ERROR_LANE] = 1;
+    release_time = $realtime;
+    $display("%t rst_rx%0d_n released", $realtime, CODE_ERROR_LANE);
+    expect_no_code_error("lane reset", release_time);
+    clear_code_error("after the lane reset");
+
+    wait_lane_group(first_frame + 12, 80);
+    send_code_error("after the lane reset");
+    clear_code_error("ahead of the core reset");
+
+    while (!all_expected_done())
+      #1000.0;
+    #5000.0;
+    if (in_output)
+      fail("code_error_reset: an output in progress at the core reset");
+    rst_core_n = 0;
+    clear_register_state();
+    #(RESET_NS);
+    rst_core_n = 1;
+    release_time = $realtime;
+    $display("%t rst_core_n released", $realtime);
+    expect_no_code_error("core reset", release_time);
+    clear_code_error("after the core reset");
+
+    send_code_error("after the core reset");
+    code_error_done = 1;
+  endtask
+
   // register resets in each phase of a handshake
   task automatic register_reset_step(input int index);
     int step;
@@ -1332,11 +1435,15 @@ module atrato_tb;
         restart(0);
       if (test_name == "reset_all")
         restart(1);
+      if (test_name == "code_error_reset")
+        code_error_reset_run();
     join_none
 
     while (!all_expected_done() && $realtime < end_time + 4.0 * FRAME_NS)
       #1000.0;
     #2000.0;
+    if (test_name == "code_error_reset")
+      wait (code_error_done);
     final_checks();
     if (test_name == "skew") begin
       check_offsets();

@@ -3,7 +3,7 @@ BENCH_JOBS ?= 4
 BENCH_TOP := atrato_tb
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_TESTS := workload skew reset_core reset_lane reset_reg reset_all lane_fault backpressure config dead_lane \
-	lost_last_frame gain_ramp
+	lost_last_frame gain_ramp lost_index start_in_frame code_error_reset
 
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

@@ -17,6 +17,8 @@ module lane_driver (
   localparam int FAULT_DEAD = 7;
   localparam int FAULT_IDLE = 8;
   localparam int FAULT_RELOCK = 9;
+  localparam int FAULT_INDEX = 10;
+  localparam int FAULT_START_INSIDE = 11;
 
   localparam int MAX_FRAMES = 1024;
 
@@ -33,6 +35,14 @@ module lane_driver (
   int skew_groups = 0;
   int code_error_position = 9;
   int idle_position = 20;
+
+  // fault 11 sends K27.7 in place of the low byte of element 5's Q, so the
+  // two bytes after it are element 6's I
+  int start_inside_position = 26;
+
+  // one code group outside the table in place of the next idle
+  bit idle_error = 0;
+  event idle_error_sent;
 
   // frames back to back, 8 idles apart, instead of one per frame period
   bit back_to_back = 0;
@@ -222,6 +232,8 @@ module lane_driver (
     frame_fault = int'(frames[index][535:528]);
     if (frame_fault == FAULT_CHECK)
       frame_bytes[67][0] = !check[0];
+    if (frame_fault == FAULT_INDEX)
+      frame_bytes[2] = 8'(frames[index][519:512] - 8'd8);
   endfunction
 
   task automatic pulse_reset();
@@ -270,6 +282,11 @@ module lane_driver (
       if (dead)
         return 10'h000;
     end
+    if (!in_frame && idle_error) begin
+      idle_error = 0;
+      -> idle_error_sent;
+      return invalid_code();
+    end
     if (!in_frame) begin
       idle_count++;
       return encode(8'hBC, 1);
@@ -283,6 +300,8 @@ module lane_driver (
       group = invalid_code();
     else if (frame_fault == FAULT_IDLE && position == idle_position)
       group = encode(8'hBC, 1);
+    else if (frame_fault == FAULT_START_INSIDE && position == start_inside_position)
+      group = encode(8'hFB, 1);
     else if (frame_fault == FAULT_RESET && position >= 20)
       group = encode(8'hBC, 1);
     else
