@@ -118,7 +118,10 @@
       "+test=commit_early",
       "+test=commit_unlocked",
       "+test=commit_relock",
-      "+test=commit_skew"
+      "+test=commit_skew",
+      "+test=lost_index",
+      "+test=start_in_frame",
+      "+test=code_error_reset"
     ]
   },
   "spec": "doc/interface.rst",
