@@ -1092,16 +1092,49 @@ module atrato_tb;
     check_unlocked(3, "with two idles between its reset and the start of frame");
   end
 
-  // Elastic buffer limits, with lane clocks at 25 MHz and RUN clear so that
-  // no output starts. The matched filter holds the raw history for about 2 us
-  // after frame 4m+3. With frames one period apart that falls in the idle
-  // gap, whose K28.5 are dropped, so no buffer may overflow. With frames back
-  // to back about 50 bytes arrive meanwhile, so every buffer must overflow.
-  // The first frames back to back stop one frame after the next 4m+3, so
-  // that each buffer overflows once, at the read pointer that whole frames
-  // leave. Every burst ends with the frame that lost bytes, and the idles
-  // after it are dropped by the lane, so that frame can only end by
-  // UNDERFLOW, which must then be set in every lane.
+  // Elastic buffer limits, with RUN clear so that no output starts. A frame
+  // holds the byte stream from its check byte until its samples are in the
+  // raw history, 12 cycles (90 ns) when no filter reads intervene, which the
+  // 8 idles after it cover because the lane drops them. Frame 4m+3 starts
+  // the matched filter of m about 11 cycles after its own hold, and the 256
+  // filter reads (1,905 ns) hold off any write-out, so the hold of frame
+  // 4m+4 ends 8 writes later, about 287 cycles (2,135 ns) after the check
+  // byte of 4m+3. The check byte of 4m+4 comes 76 code groups after that one
+  // back to back. At 25 MHz that is 3,040 ns, after the filter, and one
+  // frame period apart 15,625 ns, so no buffer may overflow in either case.
+  // At 50 MHz it is 1,520 ns, so 4m+4 holds the stream for about 615 ns
+  // (31 code groups). 8 of them are idles, 17 bytes of 4m+5 fill the 16
+  // entries and the output register, and the read pointer reaches the lane
+  // side two lane periods after the hold, so 8 or 9 bytes of 4m+5 are
+  // dropped and every buffer must overflow. The overflow needs a lane period
+  // below about 21.5 ns (2,135 ns over 76 + 8 + 17 - 2 groups), so 50 MHz
+  // leaves some 7% of rate. Each burst at 50 MHz is 4m+2 to 4m+5, so the
+  // frame that lost bytes is its last. The lane drops the idles after it, so
+  // that frame can only end by UNDERFLOW, which must then be set in every
+  // lane, once for each burst.
+  bit limits_overflow = 0;
+  int limits_bursts = 0;
+
+  task automatic append_all(input int count);
+    lane0.append_frames(count);
+    lane1.append_frames(count);
+    lane2.append_frames(count);
+    lane3.append_frames(count);
+  endtask
+
+  task automatic set_back_to_back(input realtime period);
+    lane0.back_to_back = 1;
+    lane1.back_to_back = 1;
+    lane2.back_to_back = 1;
+    lane3.back_to_back = 1;
+    lane0.launch_ns = 0.2 * period;
+    lane1.launch_ns = 0.275 * period;
+    lane2.launch_ns = 0.35 * period;
+    lane3.launch_ns = 0.425 * period;
+    for (int n = 0; n < 4; n++)
+      rx_period_ns[n] = period;
+  endtask
+
   task automatic buffer_limits();
     logic [31:0] flags;
     realtime base;
@@ -1113,6 +1146,7 @@ module atrato_tb;
         lane2.row != lane2.frame_count || lane3.row != lane3.frame_count)
       fail("lane files not sent in full ahead of the buffer limits");
 
+    // 25 MHz, one frame period apart, up to a frame 4m+3
     base = $realtime + 3000.0 - lane0.frame_count * FRAME_NS;
     lane0.time_base = base;
     lane1.time_base = base;
@@ -1126,10 +1160,7 @@ module atrato_tb;
       rx_period_ns[n] = 40.0;
     last = int'(lane0.frames[lane0.frame_count - 1][527:512]);
     count = 8 + ((3 - last - 8) & 3);
-    lane0.append_frames(count);
-    lane1.append_frames(count);
-    lane2.append_frames(count);
-    lane3.append_frames(count);
+    append_all(count);
     #(count * FRAME_NS + 5000.0);
     host.read(12'h003, flags);
     $display("%t after frames one period apart FLAGS 0x%08h", $realtime, flags);
@@ -1137,35 +1168,30 @@ module atrato_tb;
       fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 25 MHz one frame period apart",
                      flags[11:8], flags[15:12]));
 
-    count = 5;
-    lane0.append_frames(count);
-    lane1.append_frames(count);
-    lane2.append_frames(count);
-    lane3.append_frames(count);
-    lane0.back_to_back = 1;
-    lane1.back_to_back = 1;
-    lane2.back_to_back = 1;
-    lane3.back_to_back = 1;
-    #(count * 80 * 40.0 + 5000.0);
+    // 25 MHz back to back, 4m+4 to 4m+9
+    set_back_to_back(40.0);
+    count = 6;
+    append_all(count);
+    #(count * 76 * 40.0 + 3000.0);
     host.read(12'h003, flags);
-    $display("%t after %0d frames back to back FLAGS 0x%08h", $realtime, count, flags);
-    if (flags[15:8] != 8'hFF)
-      fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 25 MHz back to back, expected 0xf",
+    $display("%t after %0d frames back to back at 25 MHz FLAGS 0x%08h", $realtime, count, flags);
+    if (flags[15:8] != 8'h00)
+      fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 25 MHz back to back, expected 0x0",
                      flags[11:8], flags[15:12]));
 
-    // two more rounds, cleared in between, from whatever read pointer the
-    // lost bytes have left
-    for (int round = 0; round < 2; round++) begin
+    // 50 MHz back to back, three bursts of 4m+2 to 4m+5, each from clear flags
+    set_back_to_back(20.0);
+    limits_overflow = 1;
+    for (int burst = 0; burst < 3; burst++) begin
       host.write(12'h003, 32'h0000_FF00);
-      lane0.append_frames(8);
-      lane1.append_frames(8);
-      lane2.append_frames(8);
-      lane3.append_frames(8);
-      #(8 * 80 * 40.0 + 5000.0);
+      count = 4;
+      append_all(count);
+      limits_bursts++;
+      #(count * 76 * 20.0 + 3000.0);
       host.read(12'h003, flags);
-      $display("%t after 8 more frames back to back FLAGS 0x%08h", $realtime, flags);
+      $display("%t after %0d frames back to back at 50 MHz FLAGS 0x%08h", $realtime, count, flags);
       if (flags[15:8] != 8'hFF)
-        fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after 8 more frames back to back, expected 0xf",
+        fail($sformatf("OVERFLOW 0x%01h UNDERFLOW 0x%01h after frames at 50 MHz back to back, expected 0xf",
                        flags[11:8], flags[15:12]));
     end
   endtask

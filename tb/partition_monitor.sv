@@ -78,11 +78,15 @@ module partition_monitor
         overflow_events[phase][p]++;
         if (skew_run && phase == STREAM)
           atrato_tb.fail($sformatf("partition %0d stat_event: elastic buffer overflow", p));
+        if (skew_run && phase == LIMITS && !atrato_tb.limits_overflow)
+          atrato_tb.fail($sformatf("partition %0d stat_event: elastic buffer overflow at 25 MHz", p));
       end
       if (stat_event[p][EVENT_UNDERFLOW] === 1'b1) begin
         underflow_events[phase][p]++;
         if (skew_run && phase == STREAM)
           atrato_tb.fail($sformatf("partition %0d stat_event: elastic buffer underflow", p));
+        if (skew_run && phase == LIMITS && !atrato_tb.limits_overflow)
+          atrato_tb.fail($sformatf("partition %0d stat_event: elastic buffer underflow at 25 MHz", p));
       end
     end
 
@@ -170,6 +174,7 @@ module partition_monitor
   assign underflow[3] = atrato_tb.dut.u_lane3.u_frame_unpack.underflow;
 
   int drops [4][PARTITIONS];
+  int drop_runs [4][PARTITIONS];
   int fill_most [4][PARTITIONS];
   int empty_most [4][PARTITIONS];
   int starved [4][PARTITIONS];
@@ -178,6 +183,7 @@ module partition_monitor
     for (int phase = 0; phase < 4; phase++)
       for (int p = 0; p < PARTITIONS; p++) begin
         drops[phase][p] = 0;
+        drop_runs[phase][p] = 0;
         fill_most[phase][p] = 0;
         empty_most[phase][p] = 0;
         starved[phase][p] = 0;
@@ -193,6 +199,8 @@ module partition_monitor
 
   // lane side, one block per lane clock
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_lane
+    bit dropping = 0;
+
     always @(negedge clk_rx[p]) begin
       automatic int phase = atrato_tb.bench_phase;
       automatic int fill = int'(5'(wr_binary[p] - gray_to_binary(rd_gray_synced[p])));
@@ -200,9 +208,14 @@ module partition_monitor
         fill_most[phase][p] = fill;
       if (wr_drop[p] === 1'b1) begin
         drops[phase][p]++;
+        if (!dropping)
+          drop_runs[phase][p]++;
         if (skew_run && phase == STREAM)
           atrato_tb.fail($sformatf("partition %0d elastic buffer: byte dropped while full (wr_drop)", p));
+        if (skew_run && phase == LIMITS && !atrato_tb.limits_overflow)
+          atrato_tb.fail($sformatf("partition %0d elastic buffer: byte dropped at 25 MHz (wr_drop)", p));
       end
+      dropping = wr_drop[p] === 1'b1;
     end
   end
 
@@ -216,6 +229,8 @@ module partition_monitor
         if (skew_run && phase == STREAM)
           atrato_tb.fail($sformatf("partition %0d frame_unpack: buffer empty for more than 64 cycles in a frame",
                                    p));
+        if (skew_run && phase == LIMITS && !atrato_tb.limits_overflow)
+          atrato_tb.fail($sformatf("partition %0d frame_unpack: underflow at 25 MHz", p));
       end
     end
   end
@@ -249,17 +264,19 @@ module partition_monitor
         atrato_tb.fail($sformatf("%0d partial beams checked, expected %0d", partials_checked,
                                  atrato_tb.epoch_outputs[0] * PARTITIONS * BEAMS));
       for (int p = 0; p < PARTITIONS; p++)
-        if (overflow_events[LIMITS][p] == 0 || underflow_events[LIMITS][p] == 0)
-          atrato_tb.fail($sformatf("partition %0d stat_event showed no overflow or no underflow at the buffer limits",
-                                   p));
+        if (overflow_events[LIMITS][p] == 0 || underflow_events[LIMITS][p] != atrato_tb.limits_bursts)
+          atrato_tb.fail($sformatf("partition %0d stat_event: %0d overflows and %0d underflows at the buffer limits, expected overflows and one underflow for each of %0d bursts",
+                                   p, overflow_events[LIMITS][p], underflow_events[LIMITS][p],
+                                   atrato_tb.limits_bursts));
 `ifndef BENCH_NETLIST
-      $display("elastic buffers: drops %0d %0d %0d %0d, frame_unpack underflows %0d %0d %0d %0d at the buffer limits",
+      $display("elastic buffers: drops %0d %0d %0d %0d in %0d %0d %0d %0d runs, frame_unpack underflows %0d %0d %0d %0d at the buffer limits",
                drops[LIMITS][0], drops[LIMITS][1], drops[LIMITS][2], drops[LIMITS][3],
+               drop_runs[LIMITS][0], drop_runs[LIMITS][1], drop_runs[LIMITS][2], drop_runs[LIMITS][3],
                starved[LIMITS][0], starved[LIMITS][1], starved[LIMITS][2], starved[LIMITS][3]);
       for (int p = 0; p < PARTITIONS; p++)
-        if (drops[LIMITS][p] == 0 || starved[LIMITS][p] == 0)
-          atrato_tb.fail($sformatf("partition %0d elastic buffer showed no drop or no underflow at the buffer limits",
-                                   p));
+        if (drop_runs[LIMITS][p] != atrato_tb.limits_bursts || starved[LIMITS][p] != atrato_tb.limits_bursts)
+          atrato_tb.fail($sformatf("partition %0d elastic buffer: %0d runs of drops and %0d underflows at the buffer limits, expected one of each for each of %0d bursts",
+                                   p, drop_runs[LIMITS][p], starved[LIMITS][p], atrato_tb.limits_bursts));
 `endif
     end
   end
