@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
-cases S1 to S5, and the passes through layout and sign-off found the
-cases I1 to I28. The last column names the bench run (``+test=NAME`` of the
+cases S1 to S5, the passes through layout and sign-off found the
+cases I1 to I28, and directed cases on the RTL of the gated design found the
+cases D1 to D5. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
 
@@ -452,3 +453,56 @@ not yet passing is listed as open in the README status table.
      - serious
      - Open. To be read from the paths before the top is routed.
      - open
+   * - D1
+     - A ``COMMIT`` before any due index had reached the top took mc from
+       the sequencer's next output, which is 0 after ``rst_core_n``. With
+       frames from index 40,000 the commit never completed (``STATUS``
+       0x3FF, later tap writes dropped until the index wrapped, 0.5 s), and
+       a partition that had just accepted a frame waited 8,192 outputs
+       while the others loaded at their next run.
+     - serious
+     - A commit before any due index has no index and every partition loads
+       at its first filter run (``cfg_commit_any``); it completes when every
+       locked partition has a newest index. The filter starts 8 cycles after
+       the due index is reported, so no partition begins an output that the
+       top's due index did not include before the commit reaches it.
+     - ``commit_early``
+   * - D2
+     - A frame whose index byte was hit by a bit error, or that held a K27.7
+       in its payload, emptied and overwrote the raw-history slot of the
+       index it carried, so a good sample of another frame read 0 in up to
+       16 outputs.
+     - serious
+     - ``frame_unpack`` keeps a frame's samples in a frame buffer and writes
+       them to the raw history only after the check byte has matched.
+     - ``lost_index``, ``start_in_frame``
+   * - D3
+     - The start decision used a due index several cycles old, so with the
+       time-out expiring just before partition 0 accepted a trigger frame,
+       m0 was an output whose filter had begun without s, and samples before
+       s were kept in it.
+     - serious
+     - The filter starts 8 cycles after the due index is reported, more
+       than the 6 registers from the due index to the filter's start
+       index (same change as D1).
+     - no directed run yet; see the README
+   * - D4
+     - A partition kept one pending load and copied the shadows when it
+       loaded. A lane unlocked when a commit completed later loaded shadows
+       written since; a second commit replaced a pending one, so lanes
+       loaded the first set at different outputs or not at all.
+     - serious
+     - A held set copied at the commit; ``COMMIT`` while a commit is
+       pending is dropped (``CFG_DROPPED``); at completion a partition still
+       holding the set loads it at its next run, and a new commit over an
+       unloaded set loads that set at once.
+     - ``commit_unlocked``, ``commit_relock``, ``commit_skew``
+   * - D5
+     - A lane or core reset set ``CODE_ERR`` after an odd number of code
+       errors, because either reset cleared one side of the code-error
+       toggle.
+     - moderate
+     - A toggle change counts only once ``fifo_peer_reset`` has been low for
+       three cycles. A code error that reaches the core within two cycles
+       of a lane reset is dropped with it.
+     - ``code_error_reset``
