@@ -118,7 +118,9 @@
       "+test=commit_early",
       "+test=commit_unlocked",
       "+test=commit_relock",
-      "+test=commit_skew"
+      "+test=commit_skew",
+      "+test=start_timeout",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/interface.rst",

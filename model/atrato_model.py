@@ -477,7 +477,8 @@ def latest_index(indices):
     return latest
 
 
-def run_epoch(lanes, firsts, positions, registers_list, events, channels, overruns_possible=False):
+def run_epoch(lanes, firsts, positions, registers_list, events, channels, overruns_possible=False,
+              decision_frame=None):
     # lanes[p] is a list of (index, fault, samples); positions is the range of list positions
     registers = Registers(channels)
     tap_configs = []
@@ -508,7 +509,10 @@ def run_epoch(lanes, firsts, positions, registers_list, events, channels, overru
     # start decision
     reported = [first for first in firsts if first is not None]
     common = latest_index(reported)
-    if all(locked):
+    if decision_frame is not None:
+        # the run fixes the newest frame accepted at the decision
+        assert all(sample_at_or_after(decision_frame, index) for index in reported)
+    elif all(locked):
         decision_frame = common
     else:
         timeout = registers.start_timeout

@@ -19,6 +19,7 @@ FAULT_RELOCK = 9
 WAIT_ADDRESS = 0xFFE
 STATUS_ADDRESS = 0xFFD
 FAULT_HELD = 10
+TRIAL_ADDRESS = 0xFFC
 
 XTALK = {(1, 0): 0.25, (2, 0): -0.15, (2, 1): 0.3, (3, 0): 0.1, (3, 1): -0.2, (3, 2): 0.35}
 XTALK_SHIFT = 1
@@ -220,6 +221,8 @@ def write_case(root, name, case, epochs, channels, seed):
     meta += [case['start_timeout'], NEVER if case.get('reset_frame') is None else case['reset_frame'],
              final.flags_set, final.flags_clear]
     meta += [NEVER if epoch.due is None else epoch.due for epoch in epochs]
+    if 'trials' in case:
+        meta += [case['trials'], case['sweep_first'] & 0xFFFFFFFF]
     hex_lines(os.path.join(directory, 'meta.hex'), 32, meta, header + ['see tests/cases/README.rst'])
 
     for p in range(model.PARTITIONS):
@@ -298,6 +301,18 @@ def simulate(case, channels, overruns_possible=False):
     base = lanes[0][0][0]
     reset_frame = case.get('reset_frame')
     epochs = []
+    if 'decisions' in case:
+        # one epoch for each newest frame that a trial's start decision may have seen
+        for decision in case['decisions']:
+            epoch = model.run_epoch(lanes, case['firsts'], range(count), case['registers'], [], channels,
+                                    decision_frame=decision)
+            epoch.flags_set, epoch.flags_clear = model.expected_flags(epoch, lanes, case['firsts'], range(count))
+            epochs.append(epoch)
+        # a trial may end in either epoch, so its FLAGS are checked on what both predict
+        for epoch in epochs:
+            epoch.flags_set = epochs[0].flags_set & epochs[-1].flags_set
+            epoch.flags_clear = epochs[0].flags_clear & epochs[-1].flags_clear
+        return epochs
     if reset_frame is None:
         spans = [(case['firsts'], range(count))]
     else:
@@ -464,6 +479,11 @@ def build_cases(channels, seed):
     cases['gain_ramp'] = plain('gain_ramp', 12000, 68, [12002] * 4, registers=gain_registers,
                                events=gain_events, amplitude=2600.0, pinned=pinned)
     cases.update(commit_cases(plain, codes, out_shift))
+    # Channel 0 delays seven samples less, so that many beams of a trial's only output read its own VEs,
+    # and the output shift is one more, because those beams add more VEs in phase.
+    trial_list = trial_registers(replace_access(base_registers(channels, codes, projectors, elements, out_shift + 1),
+                                                0x122, (fans_for(channels)[0][4] - 7 * 256) & 0xFFFF))
+    cases.update(trial_cases(plain, trial_list))
     return cases
 
 
@@ -522,6 +542,35 @@ def commit_cases(plain, codes, out_shift):
     skew_events = at(4002, tap_writes(codes, 5, -0.6) + [(0x00C, 1), (WAIT_ADDRESS, 16015), (0x00C, 1)])
     cases['commit_skew'] = plain('commit_skew', 16000, 40, [16002] * 4, out_shift=out_shift,
                                  events=skew_events)
+    return cases
+
+
+# runs of several core reset trials
+
+def trial_registers(accesses):
+    # Taps, coefficients, OUT_SHIFT and RUN come first and the positions and fans after the COMMIT, so
+    # that the COMMIT falls early after a core reset. The marker is where a run places its COMMIT.
+    filters = [access for access in accesses if 0x100 <= access[0] <= 0x10E]
+    rest = [access for access in accesses
+            if access not in filters and access[0] not in (model.READ_BASE + 0x000, 0x00B)]
+    out_shift = [access for access in accesses if access[0] == 0x00B]
+    return filters + out_shift + [(0x001, 1), (TRIAL_ADDRESS, 0), (0x00C, 1)] + rest + [(model.PING_ADDRESS, 0)]
+
+
+def trial_cases(plain, registers):
+    cases = {}
+
+    # Lane 0 takes 50002 first, lanes 1 and 2 take s = 50004, lane 3 stays in reset. The time-out
+    # expires from 12 cycles before to 4 cycles after partition 0 accepts 50007, the last frame of
+    # output 12501. A decision ahead of that frame gives m0 = 12501, one after it m0 = 12502.
+    cases['start_timeout'] = plain('start_timeout', 50001, 11, [50002, 50004, 50004, None], registers=registers)
+    cases['start_timeout'].update(decisions=[50006, 50007], trials=17, sweep_first=-12)
+
+    # Lane 2 leads by 16 code groups. A core reset inside its frame 59999, then the COMMIT requested 50 to
+    # 74 core cycles after its check byte of 60000 leaves the pins. Every partition loads the new set at
+    # m0 = 15000.
+    cases['commit_reset'] = plain('commit_reset', 59999, 5, [60000] * 4, registers=registers)
+    cases['commit_reset'].update(trials=25, sweep_first=50)
     return cases
 
 

@@ -422,6 +422,10 @@ module atrato_tb;
     end
     if (test_name == "commit_skew")
       rx_skew = '{0, 16, 16, 16};
+    if (test_name == "start_timeout")
+      rx_ppm[0] = 0;
+    if (test_name == "commit_reset")
+      rx_skew = '{16, 16, 0, 16};
     for (int n = 0; n < 4; n++)
       rx_period_ns[n] = GROUP_NS / (1.0 + rx_ppm[n] * 1.0e-6);
     measure = (test_name == "workload");
@@ -817,7 +821,7 @@ module atrato_tb;
                 "START after the start decision");
     expect_read(12'h002, 32'h0000_0010, 32'h0000_0010, "STATUS start decided");
     for (int n = 0; n < 4; n++) begin
-      first = (current == 0) ? int'(meta[6 + n]) : restart_frame;
+      first = (current == 0 || trial_run()) ? int'(meta[6 + n]) : restart_frame;
       host.read(12'(12'h010 + n), lane_value);
       if (meta[6 + n] == NEVER) begin
         if (lane_value[16])
@@ -901,6 +905,241 @@ module atrato_tb;
     perform_registers(start_time);
     if ($realtime > lane0.time_base - 1000.0)
       fail("register list not done ahead of the first frame");
+  endtask
+
+  // trial runs
+
+  // Each trial of start_timeout and commit_reset begins with a core reset and
+  // sends the lane files again with the same indices, so every trial expects
+  // the outputs of one epoch. Meta word X + 4 + E holds the number of trials
+  // and word X + 5 + E the first value of the sweep, one step per trial.
+  localparam logic [11:0] TRIAL_ADDRESS = 12'hFFC;
+  localparam int LEAD_LANE = 2;
+  localparam int FIRST_VALID_CYCLES = 2;
+  localparam realtime TRIAL_OUTPUT_NS = 160000.0;
+
+  int trial = -1;
+  int trial_value = 0;
+  realtime trial_check_time = 0.0;
+  longint trial_check_cycle = 0;
+  longint trial_request_cycle = 0;
+
+  function automatic bit trial_run();
+    return meta[meta_end + 4 + epochs] != NEVER && meta[meta_end + 4 + epochs] !== 'x && int'(meta[meta_end + 4 + epochs]) > 0;
+  endfunction
+
+  function automatic void trial_stream();
+    for (int e = 0; e < 2; e++)
+      for (int i = 0; i < MAX_OUTPUTS; i++)
+        status[e][i] = 0;
+    have_previous = 0;
+    in_output = 0;
+    epoch = 0;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    while (lane0.in_frame || lane1.in_frame || lane2.in_frame || lane3.in_frame)
+      @(posedge clk_rx0);
+  endtask
+
+  // every lane sends again from the given row, which nominally starts at start_time
+  function automatic void rewind_lanes(input int row, input realtime start_time);
+    lane0.row = row;
+    lane1.row = row;
+    lane2.row = row;
+    lane3.row = row;
+    lane0.time_base = start_time - row * FRAME_NS;
+    lane1.time_base = start_time - row * FRAME_NS;
+    lane2.time_base = start_time - row * FRAME_NS;
+    lane3.time_base = start_time - row * FRAME_NS;
+  endfunction
+
+  task automatic trial_registers(input bit up_to_marker, input bit after_marker);
+    bit ahead;
+    ahead = 1;
+    for (int i = 0; i < register_count; i++) begin
+      if (regs[i][43:32] == TRIAL_ADDRESS) begin
+        ahead = 0;
+        continue;
+      end
+      if ((ahead && up_to_marker) || (!ahead && after_marker))
+        perform(regs[i][43:32], regs[i][31:0], $sformatf("trial %0d regs.hex line %0d", trial, i));
+    end
+  endtask
+
+  task automatic trial_wait_output(input string what);
+    realtime limit;
+    limit = $realtime + TRIAL_OUTPUT_NS;
+    while (status[epoch][0] != 2 && $realtime < limit)
+      @(posedge clk_core);
+    if (status[epoch][0] != 2)
+      fail($sformatf("trial %0d (%s): output %0d not complete", trial, what, epoch_first[epoch]));
+  endtask
+
+  task automatic trial_flags(input string what);
+    logic [31:0] flags;
+    host.read(12'h003, flags);
+    if ((flags & flags_set) != flags_set || (flags & flags_clear) != 0)
+      fail($sformatf("trial %0d (%s): FLAGS 0x%08h, expected set 0x%08h and clear 0x%08h", trial, what, flags,
+                     flags_set, flags_clear));
+  endtask
+
+  // Start decided by the time-out. Lane 0 takes f0 first, lanes 1 and 2 take
+  // s = f0 + 2 and lane 3 stays in reset. START_TIMEOUT makes the time-out
+  // expire trial_value cycles after partition 0 accepts f0 + 5, the last frame
+  // of output ceil(s / 4): the count starts FIRST_VALID_CYCLES after the
+  // first index is accepted and lane 0 runs at the nominal rate, so the
+  // frames lie 5 x 15,625 ns apart. START's m0 selects the epoch of the trial.
+  task automatic timeout_trial();
+    int trigger_row;
+    int timeout;
+    int m0;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("time-out %0d cycles from frame %0d", trial_value, int'(meta[6]) + 5);
+    rst_core_n = 0;
+    rst_rx_n = '0;
+    clear_register_state();
+    #500.0;
+    rst_core_n = 1;
+    trial_stream();
+    wait_lanes_idle();
+    rewind_lanes((int'(meta[6]) - first_frame) & 65535, $realtime + 6000.0);
+    fork
+      release_lane(0, int'(meta[6]));
+      release_lane(1, int'(meta[7]));
+      release_lane(2, int'(meta[8]));
+    join_none
+
+    timeout = int'(5.0 * FRAME_NS / core_period_ns + 0.5) - FIRST_VALID_CYCLES + trial_value;
+    host.write(12'h004, timeout);
+    trial_registers(1, 1);
+
+    trigger_row = ((int'(meta[6]) - first_frame) & 65535) + 5;
+    wait (lane0.row > trigger_row);
+    #(67 * GROUP_NS + 1000.0);
+    host.read(12'h005, value);
+    m0 = int'(value[29:16]);
+    if (m0 == epoch_first[0])
+      epoch = 0;
+    else if (epochs > 1 && m0 == epoch_first[1])
+      epoch = 1;
+    else
+      fail($sformatf("trial %0d (%s): START 0x%08h, m0 is neither %0d nor %0d", trial, what, value,
+                     epoch_first[0], epoch_first[epochs - 1]));
+    $display("%t trial %0d: START_TIMEOUT %0d, START s %0d m0 %0d", $realtime, trial, timeout, value[15:0], m0);
+    trial_wait_output(what);
+    trial_flags(what);
+  endtask
+
+  // Commit around a core reset. Lane LEAD_LANE leads by 16 code groups. The
+  // core reset falls inside its frame F - 1 (row 0), and after the release the
+  // COMMIT request is raised trial_value core cycles after its check byte of
+  // frame F, at the next clk_reg edge.
+  task automatic commit_trial();
+    realtime start_sof;
+    realtime target;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("COMMIT requested %0d cycles after the check byte", trial_value);
+    wait_lanes_idle();
+    rewind_lanes(0, $realtime + 1000.0);
+    case (LEAD_LANE)
+      0: wait (lane0.row > 0);
+      1: wait (lane1.row > 0);
+      2: wait (lane2.row > 0);
+      default: wait (lane3.row > 0);
+    endcase
+    #(60 * GROUP_NS);
+    rst_core_n = 0;
+    clear_register_state();
+    #500.0;
+    rst_core_n = 1;
+    trial_stream();
+    @(posedge clk_reg);
+    trial_registers(1, 0);
+
+    case (LEAD_LANE)
+      0: wait (lane0.row > 1);
+      1: wait (lane1.row > 1);
+      2: wait (lane2.row > 1);
+      default: wait (lane3.row > 1);
+    endcase
+    case (LEAD_LANE)
+      0: start_sof = lane0.launched[1];
+      1: start_sof = lane1.launched[1];
+      2: start_sof = lane2.launched[1];
+      default: start_sof = lane3.launched[1];
+    endcase
+    trial_check_time = start_sof + 67 * rx_period_ns[LEAD_LANE];
+    target = trial_check_time + trial_value * core_period_ns;
+    fork
+      begin
+        #(trial_check_time - $realtime);
+        trial_check_cycle = core_cycle;
+      end
+      begin
+        @(posedge reg_req);
+        trial_request_cycle = core_cycle;
+      end
+    join_none
+    if (target < $realtime)
+      fail($sformatf("trial %0d: registers ahead of the COMMIT not done by its time", trial));
+    else
+      #(target - $realtime);
+    trial_registers(0, 1);
+    $display("%t trial %0d: COMMIT requested %0d cycles after lane %0d's check byte of frame %0d", $realtime,
+             trial, trial_request_cycle - trial_check_cycle, LEAD_LANE, int'(meta[6]));
+    trial_wait_output(what);
+    host.read(12'h002, value);
+    if (value[5])
+      fail($sformatf("trial %0d (%s): STATUS 0x%08h after output %0d, commit still pending", trial, what, value,
+                     epoch_first[0]));
+    trial_flags(what);
+  endtask
+
+  task automatic run_trials();
+    int errors_before;
+    int count;
+    string failed;
+    failed = "";
+    count = int'(meta[meta_end + 4 + epochs]);
+    stream_running = 1;
+    bench_phase = PHASE_STREAM;
+    setup_lanes();
+    deadline = $realtime + 300000.0 * count + 100000.0;
+    if (test_name == "commit_reset") begin
+      rst_rx_n = '1;
+      #3000.0;
+    end
+    for (trial = 0; trial < count; trial++) begin
+      trial_value = int'(meta[meta_end + 5 + epochs]) + trial;
+      errors_before = errors;
+      if (test_name == "start_timeout")
+        timeout_trial();
+      else
+        commit_trial();
+      if (errors != errors_before) begin
+        $display("%t trial %0d, sweep value %0d: %0d errors", $realtime, trial, trial_value, errors - errors_before);
+        failed = {failed, $sformatf(" %0d", trial_value)};
+      end
+    end
+    trial = -1;
+    if (failed != "")
+      $display("trials that failed, by sweep value:%s", failed);
+    if (words_checked == 0)
+      fail("no beam word was checked");
+    $display("outputs complete %0d, cut %0d, words checked %0d", outputs_complete, outputs_cut, words_checked);
+    bench_phase = PHASE_DONE;
+    #1;
+    errors += host.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
   endtask
 
   // Fault 10 holds rst_rxN_n low from the slot of the first held frame to 10
@@ -1396,6 +1635,8 @@ module atrato_tb;
     @(posedge clk_reg);
     expect_read(12'h000, 32'hFFFF_FFFF, ID_VALUE, "ID");
     check_reset_values(1, "after reset");
+    if (trial_run())
+      run_trials();
     if (test_name != "commit_early")
       perform_registers($realtime);
     stream_running = 1;

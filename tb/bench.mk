@@ -3,11 +3,11 @@ BENCH_JOBS ?= 4
 BENCH_TOP := atrato_tb
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_TESTS := workload skew reset_core reset_lane reset_reg reset_all lane_fault backpressure config dead_lane \
-	lost_last_frame gain_ramp commit_early commit_unlocked commit_relock commit_skew
+	lost_last_frame gain_ramp commit_early commit_unlocked commit_relock commit_skew start_timeout commit_reset
 
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_SOURCES := tb/lane_driver.sv tb/reg_host.sv tb/atrato_tb.sv tb/partition_monitor.sv
+BENCH_SOURCES := tb/lane_driver.sv tb/reg_host.sv tb/atrato_tb.sv tb/partition_monitor.sv tb/trial_monitor.sv
 BENCH_CELLS ?= $(wildcard tb/cells/*.v)
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS = $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
