@@ -121,7 +121,9 @@
       "+test=commit_skew",
       "+test=lost_index",
       "+test=start_in_frame",
-      "+test=code_error_reset"
+      "+test=code_error_reset",
+      "+test=start_timeout",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/interface.rst",
