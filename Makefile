@@ -44,7 +44,7 @@ early: place-lane_partition synth-atrato_bf
 	signoff run signoff/atrato_bf.toml --early build/atrato_bf/synth.v
 
 # CI stops the partition at placement, so the top reads estimated views
-ci: cases-check model-test xcheck signoff-ci
+ci: cases-check model-test bench xcheck signoff-ci
 	$(MAKE) PARTITION_STAGE=placed place-lane_partition check-floorplan-lane_partition early
 
 # Both levels from the checkout to GDS, each level's whole sign-off, then

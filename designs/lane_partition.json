@@ -75,14 +75,7 @@
       "+test=config",
       "+test=dead_lane",
       "+test=lost_last_frame",
-      "+test=gain_ramp",
-      "+test=commit_early",
-      "+test=commit_unlocked",
-      "+test=commit_relock",
-      "+test=commit_skew",
-      "+test=lost_index",
-      "+test=start_in_frame",
-      "+test=code_error_reset"
+      "+test=gain_ramp"
     ]
   },
   "spec": "doc/interface.rst",

@@ -127,8 +127,8 @@ as well; it is the project's sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, generated cases, four-state check, `signoff` lock, design, bench, mutants and coverage at both levels, the flow through placement of `lane_partition`, `signoff --early` on every level and the floorplan check |
-| `make bench` | the twelve bench runs on the RTL |
+| `make ci` | the test command: model checks, generated cases, the 21 bench runs, four-state check, `signoff` lock, design, bench, mutants and coverage at both levels, the flow through placement of `lane_partition`, `signoff --early` on every level and the floorplan check |
+| `make bench` | the 21 bench runs on the RTL (sign-off's bench takes the first twelve) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-lane_partition`, `make place-atrato_bf` | synthesis, floorplan and placement of a level |
 | `make final-lane_partition`, `make final-atrato_bf` | a level through clock tree, routing, ECO and GDS |
