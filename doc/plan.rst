@@ -467,10 +467,6 @@ gain.
      - pair sums, four-way sum
      - 106, 58
      - a valid input, ``pair_valid``
-   * - ``gain``
-     - product, total
-     - 156, 74
-     - ``sum_valid``, ``product_valid``
    * - ``beam_output``
      - output buffer, one gate per word (16)
      - 16 x 47
@@ -486,7 +482,10 @@ banks with 4,594 flops of a partition load in under 1% of the cycles, and
 the partition's new gates cover 4,284 flops.
 
 The combiner's input register stays on the free clock, because its valid
-arrives over the arm route with no time left for a gate's enable. The enable
+arrives over the arm route with no time left for a gate's enable. The gain's
+product and total also stay on the free clock: behind gates of their own
+the tree reached the product 0.5 ns after the total, and the repair strung a
+chain of 40 buffers on the add between them (review case I28). The enable
 of a gate is timed against the gate's own clock pin, which is the earliest
 point of its branch, so an enable has about one clock-tree depth less than a
 register's data. Every enable comes from a register through at most a
@@ -508,7 +507,7 @@ The top's clock power in release 1.1 was 17.2 mW. Traced from the
 ``clk_core`` port to the four partition pins, the trunks are 32 buffers
 that took 1.05 mW; the other 16 mW went to the tree of the top's own 2,208
 registers, whose branches are delayed to the partitions' insertion. The
-gates above take 1,146 of those registers off the free tree. The trunks are
+gates above take 916 of those registers off the free tree. The trunks are
 left as they are, because they set the block-wide skew and insertion and
 hold only 6% of the top's clock power.
 

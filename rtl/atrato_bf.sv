@@ -409,7 +409,6 @@ module atrato_bf
   gain u_gain (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .scan_en      (scan_en),
     .ping_start   (ping_start),
     .output_start (seq_start),
     .gain_start   (gain_start),

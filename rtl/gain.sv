@@ -3,7 +3,6 @@ module gain
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic                                       scan_en,
 
   input  logic                                       ping_start,
   input  logic                                       output_start,
@@ -198,20 +197,14 @@ module gain
     end
   end
 
-  // the product and total registers are clocked only for a beam
-  logic product_clk;
-  logic total_clk;
-
-  clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (sum_valid),
-    .test_enable (scan_en),
-    .gclk        (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_beam <= sum_beam;
-    product <= reduced;
+  // Product and total load on their valid from the free clock. Behind two
+  // gates of their own the tree reached the product 0.5 ns after the total,
+  // and the repair strung 40 buffers on the add between them.
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      product_beam <= sum_beam;
+      product <= reduced;
+    end
   end
 
   // rounding bit and the one carry-propagate add
@@ -242,18 +235,13 @@ module gain
     end
   end
 
-  clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      (product_valid),
-    .test_enable (scan_en),
-    .gclk        (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
-    total_beam <= product_beam;
-    for (int c = 0; c < BEAM_CHANNELS; c++) begin
-      for (int part = 0; part < 2; part++) begin
-        total[c][part] <= total_next[c][part][WIDTH-1:8];
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      total_beam <= product_beam;
+      for (int c = 0; c < BEAM_CHANNELS; c++) begin
+        for (int part = 0; part < 2; part++) begin
+          total[c][part] <= total_next[c][part][WIDTH-1:8];
+        end
       end
     end
   end
