@@ -120,3 +120,139 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "power_mw"
 max = 184.0
+
+# The chip feeds the TopMetal2 straps only at their ends on the west edge
+# and on the east edge of the horizontal arm. Each strap is a supply pin
+# over its whole length, so without these points the drop along the
+# straps would be left out. Write them again when the floorplan moves a
+# strap.
+[power]
+# written by flow/atrato_bf/power_sources.tcl from the floorplan of e5dce12
+sources.VDD = [
+  ["TopMetal2", 1.00, 48.78],
+  ["TopMetal2", 1.00, 108.78],
+  ["TopMetal2", 1.00, 168.78],
+  ["TopMetal2", 1.00, 228.78],
+  ["TopMetal2", 1.00, 288.78],
+  ["TopMetal2", 1.00, 348.78],
+  ["TopMetal2", 1.00, 408.78],
+  ["TopMetal2", 1.00, 468.78],
+  ["TopMetal2", 1.00, 528.78],
+  ["TopMetal2", 1.00, 588.78],
+  ["TopMetal2", 1.00, 648.78],
+  ["TopMetal2", 1.00, 708.78],
+  ["TopMetal2", 1.00, 768.78],
+  ["TopMetal2", 1.00, 828.78],
+  ["TopMetal2", 1.00, 888.78],
+  ["TopMetal2", 1.00, 948.78],
+  ["TopMetal2", 1.00, 1008.78],
+  ["TopMetal2", 1.00, 1068.78],
+  ["TopMetal2", 1.00, 1128.78],
+  ["TopMetal2", 1.00, 1188.78],
+  ["TopMetal2", 1.00, 1248.78],
+  ["TopMetal2", 1.00, 1308.78],
+  ["TopMetal2", 1.00, 1368.78],
+  ["TopMetal2", 1.00, 1428.78],
+  ["TopMetal2", 1.00, 1488.78],
+  ["TopMetal2", 1.00, 1548.78],
+  ["TopMetal2", 1.00, 1608.78],
+  ["TopMetal2", 1.00, 1668.78],
+  ["TopMetal2", 1.00, 1728.78],
+  ["TopMetal2", 1.00, 1788.78],
+  ["TopMetal2", 1.00, 1848.78],
+  ["TopMetal2", 1.00, 1908.78],
+  ["TopMetal2", 1.00, 1968.78],
+  ["TopMetal2", 1.00, 2028.78],
+  ["TopMetal2", 1.00, 2088.78],
+  ["TopMetal2", 1.00, 2148.78],
+  ["TopMetal2", 1.00, 2208.78],
+  ["TopMetal2", 1.00, 2268.78],
+  ["TopMetal2", 1.00, 2328.78],
+  ["TopMetal2", 1.00, 2388.78],
+  ["TopMetal2", 1.00, 2448.78],
+  ["TopMetal2", 1.00, 2508.78],
+  ["TopMetal2", 7593.24, 48.78],
+  ["TopMetal2", 7593.24, 108.78],
+  ["TopMetal2", 7593.24, 168.78],
+  ["TopMetal2", 7593.24, 228.78],
+  ["TopMetal2", 7593.24, 288.78],
+  ["TopMetal2", 7593.24, 348.78],
+  ["TopMetal2", 7593.24, 408.78],
+  ["TopMetal2", 7593.24, 468.78],
+  ["TopMetal2", 7593.24, 528.78],
+  ["TopMetal2", 7593.24, 588.78],
+  ["TopMetal2", 7593.24, 648.78],
+  ["TopMetal2", 7593.24, 708.78],
+  ["TopMetal2", 7593.24, 768.78],
+  ["TopMetal2", 7593.24, 828.78],
+  ["TopMetal2", 7593.24, 888.78],
+  ["TopMetal2", 7593.24, 948.78],
+  ["TopMetal2", 7593.24, 1008.78],
+  ["TopMetal2", 7593.24, 1068.78],
+  ["TopMetal2", 7593.24, 1128.78],
+]
+sources.VSS = [
+  ["TopMetal2", 1.00, 18.78],
+  ["TopMetal2", 1.00, 78.78],
+  ["TopMetal2", 1.00, 138.78],
+  ["TopMetal2", 1.00, 198.78],
+  ["TopMetal2", 1.00, 258.78],
+  ["TopMetal2", 1.00, 318.78],
+  ["TopMetal2", 1.00, 378.78],
+  ["TopMetal2", 1.00, 438.78],
+  ["TopMetal2", 1.00, 498.78],
+  ["TopMetal2", 1.00, 558.78],
+  ["TopMetal2", 1.00, 618.78],
+  ["TopMetal2", 1.00, 678.78],
+  ["TopMetal2", 1.00, 738.78],
+  ["TopMetal2", 1.00, 798.78],
+  ["TopMetal2", 1.00, 858.78],
+  ["TopMetal2", 1.00, 918.78],
+  ["TopMetal2", 1.00, 978.78],
+  ["TopMetal2", 1.00, 1038.78],
+  ["TopMetal2", 1.00, 1098.78],
+  ["TopMetal2", 1.00, 1158.78],
+  ["TopMetal2", 1.00, 1218.78],
+  ["TopMetal2", 1.00, 1278.78],
+  ["TopMetal2", 1.00, 1338.78],
+  ["TopMetal2", 1.00, 1398.78],
+  ["TopMetal2", 1.00, 1458.78],
+  ["TopMetal2", 1.00, 1518.78],
+  ["TopMetal2", 1.00, 1578.78],
+  ["TopMetal2", 1.00, 1638.78],
+  ["TopMetal2", 1.00, 1698.78],
+  ["TopMetal2", 1.00, 1758.78],
+  ["TopMetal2", 1.00, 1818.78],
+  ["TopMetal2", 1.00, 1878.78],
+  ["TopMetal2", 1.00, 1938.78],
+  ["TopMetal2", 1.00, 1998.78],
+  ["TopMetal2", 1.00, 2058.78],
+  ["TopMetal2", 1.00, 2118.78],
+  ["TopMetal2", 1.00, 2178.78],
+  ["TopMetal2", 1.00, 2238.78],
+  ["TopMetal2", 1.00, 2298.78],
+  ["TopMetal2", 1.00, 2358.78],
+  ["TopMetal2", 1.00, 2418.78],
+  ["TopMetal2", 1.00, 2478.78],
+  ["TopMetal2", 1.00, 2538.78],
+  ["TopMetal2", 7593.24, 18.78],
+  ["TopMetal2", 7593.24, 78.78],
+  ["TopMetal2", 7593.24, 138.78],
+  ["TopMetal2", 7593.24, 198.78],
+  ["TopMetal2", 7593.24, 258.78],
+  ["TopMetal2", 7593.24, 318.78],
+  ["TopMetal2", 7593.24, 378.78],
+  ["TopMetal2", 7593.24, 438.78],
+  ["TopMetal2", 7593.24, 498.78],
+  ["TopMetal2", 7593.24, 558.78],
+  ["TopMetal2", 7593.24, 618.78],
+  ["TopMetal2", 7593.24, 678.78],
+  ["TopMetal2", 7593.24, 738.78],
+  ["TopMetal2", 7593.24, 798.78],
+  ["TopMetal2", 7593.24, 858.78],
+  ["TopMetal2", 7593.24, 918.78],
+  ["TopMetal2", 7593.24, 978.78],
+  ["TopMetal2", 7593.24, 1038.78],
+  ["TopMetal2", 7593.24, 1098.78],
+  ["TopMetal2", 7593.24, 1158.78],
+]
