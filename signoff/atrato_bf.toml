@@ -125,9 +125,9 @@ max = 184.0
 # and on the east edge of the horizontal arm. Each strap is a supply pin
 # over its whole length, so without these points the drop along the
 # straps would be left out. Write them again when the floorplan moves a
-# strap.
+# strap (the points below are from the floorplan of commit e5dce12).
 [power]
-# written by flow/atrato_bf/power_sources.tcl from the floorplan of e5dce12
+# written by flow/atrato_bf/power_sources.tcl
 sources.VDD = [
   ["TopMetal2", 1.00, 48.78],
   ["TopMetal2", 1.00, 108.78],
