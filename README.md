@@ -61,7 +61,7 @@ on the gated RTL and the block's power on it is not measured yet.
 | top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, slew 74 ps; skew 0.23 ns in run 39 (`make clock-trees` in run 40: 0.240 ns over the top's 2,208 core pins at the slow corner) | top sign-off, run 40 |
 | `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% fed over the whole TopMetal2 straps | top sign-off, run 40 |
 | `atrato_bf` power | at most 184 mW | release 1.1: 275.9 mW with the four partitions, in the workload; gated RTL: not measured, the top's clock-tree step crashed in run 42 | top sign-off, runs 40 and 42 |
-| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | VDD 0.061% + 0.205% = 0.27%, VSS 0.092% + 0.182% = 0.27%, with the top fed over the whole TopMetal2 straps, which leaves out the drop along them. Fed only at the strap ends on the west and east edges, where the chip can feed them, the top's share is estimated at 1.7% at 276 mW and 0.8% at 100 mW (`doc/integration.rst`, Power) | both sign-offs, run 40; estimate on the gated design's placed top |
+| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | VDD 0.061% + 0.205% = 0.27%, VSS 0.092% + 0.182% = 0.27%, with the top fed over the whole TopMetal2 straps, which leaves out the drop along them. Fed only at the strap ends on the west and east edges, where the chip can feed them, the top's share is estimated at 1.64% at 276 mW and 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs, run 40; estimate on the gated design's placed top |
 | Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition and flat at both corners, every bit in `runs/gray_table.rst` | `make gray-table`, run 40 |
 | flat timing across both levels | 0 | met in func at both corners (setup +0.052 ns, hold +0.070 ns at the fast corner) and in shift at both corners | `make flat-timing`, run 40 |
 | core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.398 ns, 0.561 ns block-wide at the slow corner, 0.338 ns at the fast one (run 33: 0.899 ns) | `make clock-trees`, run 40 |
