@@ -80,10 +80,10 @@ own-checks:
 	  $(MAKE) $$check || status=1; \
 	done; exit $$status
 
-# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF
-# per corner from the level's last sign-off run, and SDC per mode. The
-# netlist keeps the antenna diodes, which the SPEF names, and the top's
-# abstract is redrawn on its L outline. Every view is then read back.
+# Hand-off views of each level: GDS, LEF, Liberty per mode and corner,
+# netlist, SPEF per corner from the level's last sign-off run, and SDC per
+# mode. The netlist keeps the antenna diodes, which the SPEF names, and the
+# top's abstract is redrawn on its L outline. Every view is then read back.
 HANDOFF = build/views
 HANDOFF_BUILD = build
 HANDOFF_SIGNOFF = $(HANDOFF_BUILD)/signoff
@@ -104,7 +104,8 @@ views-write:
 	    openroad -no_init -exit flow/handoff/views_netlist.tcl > $(HANDOFF)/$$level/netlist.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$$level/netlist.log; exit 1; }; \
 	  for corner in slow typ fast; do \
-	    cp $(HANDOFF_BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(HANDOFF_BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/$${level}_func_$$corner.lib; \
+	    cp $(HANDOFF_BUILD)/$$level/views/$${level}_shift_$$corner.lib $(HANDOFF)/$$level/; \
 	  done; \
 	  if [[ " $(HANDOFF_OUTLINE) " == *" $$level "* ]]; then \
 	    OUTLINE_DB=$(HANDOFF_BUILD)/$$level/final.odb OUTLINE_LEF_IN=$(HANDOFF_BUILD)/$$level/views/$$level.lef \
@@ -137,10 +138,11 @@ HANDOFF_SUPPLY_PINS = VDD VSS
 HANDOFF_LIBS_lane_partition_slow = $(lane_partition_VIEW_LIBS_slow)
 HANDOFF_LIBS_lane_partition_typ = $(lane_partition_VIEW_LIBS_typ)
 HANDOFF_LIBS_lane_partition_fast = $(lane_partition_VIEW_LIBS_fast)
-# the top links against the hand-off partition, not the flow's copy
-HANDOFF_LIBS_atrato_bf_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(HANDOFF)/lane_partition/lane_partition_slow.lib
-HANDOFF_LIBS_atrato_bf_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(HANDOFF)/lane_partition/lane_partition_typ.lib
-HANDOFF_LIBS_atrato_bf_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(HANDOFF)/lane_partition/lane_partition_fast.lib
+# The top links against the hand-off partition of the mode read back, not
+# the flow's copy. mode is the shell loop's variable in views-check-%.
+HANDOFF_LIBS_atrato_bf_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(HANDOFF)/lane_partition/lane_partition_$${mode}_slow.lib
+HANDOFF_LIBS_atrato_bf_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(HANDOFF)/lane_partition/lane_partition_$${mode}_typ.lib
+HANDOFF_LIBS_atrato_bf_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(HANDOFF)/lane_partition/lane_partition_$${mode}_fast.lib
 
 views-check-%:
 	status=0; views=$(HANDOFF)/$*; mkdir -p $$views; rm -f $$views/readback*; \

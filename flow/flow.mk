@@ -158,22 +158,30 @@ lane_partition_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(SRAM_LIBS)_sl
 lane_partition_VIEW_LIBS_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(SRAM_LIBS)_typ_1p20V_25C.lib
 lane_partition_VIEW_LIBS_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_LIBS)_fast_1p32V_m55C.lib
 
-# views DB DIR STAGE LEVEL: one session a corner
+# views DB DIR STAGE LEVEL MODE: one session a corner. A level may give
+# its libraries by mode (LEVEL_VIEW_LIBS_MODE_CORNER).
 define write_views
 bash -c 'set -e; mkdir -p $(2); for corner in slow fast typ; do \
-	  case $$corner in slow) libs="$($(4)_VIEW_LIBS_slow)";; fast) libs="$($(4)_VIEW_LIBS_fast)";; \
-	    *) libs="$($(4)_VIEW_LIBS_typ)";; esac; \
-	  VIEW_NAME=$(4) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_STAGE=$(3) \
-	  VIEW_SDC=$(PROJECT_DIR)/constraints/$(4).func.sdc \
+	  case $$corner in slow) libs="$(or $($(4)_VIEW_LIBS_$(5)_slow),$($(4)_VIEW_LIBS_slow))";; \
+	    fast) libs="$(or $($(4)_VIEW_LIBS_$(5)_fast),$($(4)_VIEW_LIBS_fast))";; \
+	    *) libs="$(or $($(4)_VIEW_LIBS_$(5)_typ),$($(4)_VIEW_LIBS_typ))";; esac; \
+	  VIEW_NAME=$(4) VIEW_MODE=$(5) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_STAGE=$(3) \
+	  VIEW_SDC=$(PROJECT_DIR)/constraints/$(4).$(5).sdc \
 	  openroad -no_init -threads $$NUM_CORES -exit $(FLOW_DIR)/common/views.tcl \
-	    > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; done'
+	    > $(2)/$(5)_$$corner.log 2>&1 || { tail -20 $(2)/$(5)_$$corner.log; exit 1; }; done'
 endef
 
+# The functional views serve the top's flow and its func mode. The shift
+# views, whose scan_en has setup and hold, serve the shift mode of the
+# top's sign-off and the hand-off.
 .PHONY: views-lane_partition
 views-lane_partition: $(if $(filter placed,$(PARTITION_STAGE)),place,final)-lane_partition
 	$(STAGE) $(PARTITION_VIEWS)/lane_partition.lef $(PARTITION_DB) \
 	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/lane_partition.func.sdc -- \
-	  $(call write_views,$(PARTITION_DB),$(PARTITION_VIEWS),$(PARTITION_STAGE),lane_partition)
+	  $(call write_views,$(PARTITION_DB),$(PARTITION_VIEWS),$(PARTITION_STAGE),lane_partition,func)
+	$(STAGE) $(PARTITION_VIEWS)/lane_partition_shift_typ.lib $(PARTITION_DB) \
+	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/lane_partition.shift.sdc -- \
+	  $(call write_views,$(PARTITION_DB),$(PARTITION_VIEWS),$(PARTITION_STAGE),lane_partition,shift)
 
 atrato_bf_JSON ?= $(PROJECT_DIR)/design.json
 atrato_bf_ROWS = atrato_bf/rows.tcl
@@ -223,9 +231,16 @@ snapshot-final-atrato_bf:
 atrato_bf_VIEW_LIBS_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_slow.lib
 atrato_bf_VIEW_LIBS_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lane_partition_typ.lib
 atrato_bf_VIEW_LIBS_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/lane_partition_fast.lib
+atrato_bf_VIEW_LIBS_shift_slow = $(CELL_LIBS)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/lane_partition_shift_slow.lib
+atrato_bf_VIEW_LIBS_shift_typ = $(CELL_LIBS)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/lane_partition_shift_typ.lib
+atrato_bf_VIEW_LIBS_shift_fast = $(CELL_LIBS)_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/lane_partition_shift_fast.lib
+PARTITION_SHIFT_VIEW_FILES = $(addprefix $(PARTITION_VIEWS)/lane_partition_shift,_slow.lib _fast.lib _typ.lib)
 
 .PHONY: views-atrato_bf
 views-atrato_bf: final-atrato_bf
 	$(STAGE) $(BUILD_DIR)/atrato_bf/views/atrato_bf.lef $(BUILD_DIR)/atrato_bf/final.odb $(PARTITION_VIEW_FILES) \
 	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/atrato_bf.func.sdc -- \
-	  $(call write_views,$(BUILD_DIR)/atrato_bf/final.odb,$(BUILD_DIR)/atrato_bf/views,final,atrato_bf)
+	  $(call write_views,$(BUILD_DIR)/atrato_bf/final.odb,$(BUILD_DIR)/atrato_bf/views,final,atrato_bf,func)
+	$(STAGE) $(BUILD_DIR)/atrato_bf/views/atrato_bf_shift_typ.lib $(BUILD_DIR)/atrato_bf/final.odb $(PARTITION_SHIFT_VIEW_FILES) \
+	  $(FLOW_DIR)/common/views.tcl $(PROJECT_DIR)/constraints/atrato_bf.shift.sdc -- \
+	  $(call write_views,$(BUILD_DIR)/atrato_bf/final.odb,$(BUILD_DIR)/atrato_bf/views,final,atrato_bf,shift)

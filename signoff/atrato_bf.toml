@@ -7,13 +7,38 @@ synth = "build/atrato_bf/synth.v"
 odb = "build/atrato_bf/final.odb"
 gds = "build/atrato_bf/final.gds"
 
+# The partition's views are written per mode, since a pin held by case
+# analysis gets no arc: scan_en is checked only in its shift views. A
+# macro's lib is chosen by corner, so the shift mode is timed at corners of
+# its own names, the kit's slow and fast libraries with their usual RC.
 [[mode]]
 name = "func"
 sdc = ["constraints/atrato_bf.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/atrato_bf.shift.sdc"]
+corners = ["slow_1p08V_125C_rcmax", "fast_1p32V_m40C_rcmin"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "slow_1p08V_125C_rcmax"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "fast_1p32V_m40C_rcmin"
+role = "fast"
+rc = "min"
 
 # The extra rules of the kit's deck run on one core and took over 50
 # minutes on the partition; they are left out here as at a release.
@@ -27,7 +52,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "lane_partition"
 lef = "build/lane_partition/views/lane_partition.lef"
 gds = "build/lane_partition/final.gds"
-lib = { slow = "build/lane_partition/views/lane_partition_slow.lib", fast = "build/lane_partition/views/lane_partition_fast.lib", typical = "build/lane_partition/views/lane_partition_typ.lib" }
+lib = { slow_1p08V_125C = "build/lane_partition/views/lane_partition_slow.lib", typ_1p20V_25C = "build/lane_partition/views/lane_partition_typ.lib", fast_1p32V_m40C = "build/lane_partition/views/lane_partition_fast.lib", slow_1p08V_125C_rcmax = "build/lane_partition/views/lane_partition_shift_slow.lib", fast_1p32V_m40C_rcmin = "build/lane_partition/views/lane_partition_shift_fast.lib" }
 
 # With one beam channel the channel field of beam_id is always 0.
 [[allow]]

@@ -1,16 +1,18 @@
 # Timing view and abstract of a level, one session a corner, because with
 # several corners loaded the fast view gets the slow clock-to-output.
 #   VIEW_NAME=... VIEW_DB=... VIEW_CORNER=slow|typ|fast VIEW_LIBS="..."
-#   VIEW_STAGE=placed|final VIEW_SDC=... VIEW_DIR=... openroad -exit views.tcl
+#   VIEW_MODE=func|shift VIEW_STAGE=placed|final VIEW_SDC=... VIEW_DIR=...
+#   openroad -exit views.tcl
 set name $::env(VIEW_NAME)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
 
 # write_timing_model counts a port's driving cell into every arc, so the
-# functional SDC is read with set_driving_cell turned off
+# mode's SDC is read with set_driving_cell turned off
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
@@ -28,7 +30,14 @@ if {$::env(VIEW_STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
-if {$corner eq "typ"} {
+# A pin held by case analysis gets no arc, so scan_en has a check only in
+# the shift views and the resets only in the functional ones.
+if {$mode eq "func"} {
+  set view ${name}_$corner
+} else {
+  set view ${name}_${mode}_$corner
+}
+write_timing_model -library_name $view $::env(VIEW_DIR)/$view.lib
+if {$mode eq "func" && $corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }

@@ -1,6 +1,6 @@
 # Timing views of a hand-off level, read back into OpenSTA: in mode func the
 # Liberty, netlist and SPEF of every corner with the func SDC, in mode shift
-# the netlist with the shift SDC.
+# the Liberty of every corner and the netlist with the shift SDC.
 #   READBACK_LEVEL=... READBACK_DIR=... READBACK_MODE=func|shift READBACK_SUPPLY_PINS="..."
 #   READBACK_LIBS_slow="..." READBACK_LIBS_typ="..." READBACK_LIBS_fast="..."
 #   sta -no_init -exit readback_sta.tcl
@@ -36,6 +36,31 @@ proc require_file {path} {
   }
 }
 
+# checks of one pin in a Liberty file, each as {related_pin timing_type}
+proc pin_checks {path pin} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices "pin\\(\"?$pin\"?\\)\\s*\\x7b" $text match]} {
+    fail "$path has no pin $pin"
+  }
+  set depth 1
+  set end [expr {[lindex $match 1] + 1}]
+  while {$depth > 0 && $end < [string length $text]} {
+    switch -- [string index $text $end] {
+      "\{" {incr depth}
+      "\}" {incr depth -1}
+    }
+    incr end
+  }
+  set block [string range $text [lindex $match 1] $end]
+  set checks {}
+  foreach {match related type} [regexp -all -inline {related_pin\s*:\s*"?(\w+)"?\s*;\s*timing_type\s*:\s*(\w+)} $block] {
+    lappend checks [list $related $type]
+  }
+  return $checks
+}
+
 set level $::env(READBACK_LEVEL)
 set dir $::env(READBACK_DIR)
 set mode $::env(READBACK_MODE)
@@ -46,7 +71,7 @@ set sdc $dir/$level.$mode.sdc
 require_file $netlist
 require_file $sdc
 foreach corner $corners {
-  require_file $dir/${level}_$corner.lib
+  require_file $dir/${level}_${mode}_$corner.lib
   if {$mode eq "func"} {
     require_file $dir/$level.[dict get $extraction $corner].spef
   }
@@ -121,36 +146,52 @@ if {[llength $clocks] == 0} {
 }
 puts "readback: loaded $sdc, clocks [join [lsort $clocks] {, }]"
 
-# The level's own timing views, each a cell with exactly the netlist's
-# ports. write_timing_model gives the supplies as plain input pins, which
-# the netlist does not have.
+# The level's own timing views of the mode, each a cell with exactly the
+# netlist's ports. write_timing_model gives the supplies as plain input
+# pins, which the netlist does not have. The functional views keep their
+# library names without the mode.
 set supplies $::env(READBACK_SUPPLY_PINS)
-if {$mode eq "func"} {
-  foreach corner $corners {
-    set library $dir/${level}_$corner.lib
-    if {[catch {read_liberty -corner $corner $library} message]} {
-      fail "$library does not load: $message"
+foreach corner $corners {
+  set library $dir/${level}_${mode}_$corner.lib
+  if {$mode eq "func"} {
+    set library_name ${level}_$corner
+  } else {
+    set library_name ${level}_${mode}_$corner
+  }
+  if {[catch {read_liberty -corner $corner $library} message]} {
+    fail "$library does not load: $message"
+  }
+  set cell [get_lib_cells -quiet $library_name/$level]
+  if {[llength $cell] == 0} {
+    fail "$library has no cell $level in library $library_name"
+  }
+  set pins [bit_names [get_lib_pins -quiet $library_name/$level/*]]
+  set extra {}
+  foreach pin $pins {
+    if {$pin ni $ports && $pin ni $supplies} {
+      lappend extra $pin
     }
-    set cell [get_lib_cells -quiet ${level}_$corner/$level]
-    if {[llength $cell] == 0} {
-      fail "$library has no cell $level"
+  }
+  set absent {}
+  foreach port $ports {
+    if {$port ni $pins} {
+      lappend absent $port
     }
-    set pins [bit_names [get_lib_pins -quiet ${level}_$corner/$level/*]]
-    set extra {}
-    foreach pin $pins {
-      if {$pin ni $ports && $pin ni $supplies} {
-        lappend extra $pin
+  }
+  if {[llength $extra] > 0 || [llength $absent] > 0} {
+    fail "$library: pins of $level not in $netlist: [lrange $extra 0 4], ports without a pin: [lrange $absent 0 4]"
+  }
+  puts "readback: loaded $library, cell $level with [llength $pins] pins, each a port of the netlist or a supply"
+
+  # scan_en is held in func and timed in shift, so only the shift views
+  # can carry its setup and hold against clk_core
+  if {$mode eq "shift"} {
+    set checks [pin_checks $library scan_en]
+    foreach type {setup_rising hold_rising} {
+      if {[list clk_core $type] ni $checks} {
+        fail "$library gives scan_en no $type check against clk_core"
       }
     }
-    set absent {}
-    foreach port $ports {
-      if {$port ni $pins} {
-        lappend absent $port
-      }
-    }
-    if {[llength $extra] > 0 || [llength $absent] > 0} {
-      fail "$library: pins of $level not in $netlist: [lrange $extra 0 4], ports without a pin: [lrange $absent 0 4]"
-    }
-    puts "readback: loaded $library, cell $level with [llength $pins] pins, each a port of the netlist or a supply"
+    puts "readback: $library gives scan_en setup and hold against clk_core, [llength $checks] checks in all"
   }
 }
