@@ -1,17 +1,36 @@
 # Repair on the routed database, timed with extracted parasitics at both
-# corners. Sign-off scales the nominal extraction by 1.12 and 0.88 at the
-# slow and fast corners, so setup and hold keep 0.15 and 0.08 ns here. Only the nets of added, resized or moved cells lose their wires
-# and are routed again.
+# corners, and with setup and hold margins of 0.15 and 0.08 ns. Only the
+# nets of added, resized or moved cells lose their wires and are routed
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Sign-off scales the nominal extraction's capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one through the SPEF's C_UNIT, so each corner
+# reads a copy scaled the same way. With the nominal file a register driving
+# 128 fF read +0.18 ns here and -0.085 ns at sign-off.
+proc ::read_corner_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set in [open $spef]
+    set out [open [file rootname $spef]_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT [expr {$scale * [lindex $line 1]}] [lindex $line 2]"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
 # Parasitics of the routed layout come from a session of their own, because
 # extraction alters the wires that the router then reads.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
-}
+::read_corner_spef $::env(RESULTS_DIR)/5_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -215,9 +234,7 @@ write_db $::env(RESULTS_DIR)/5_route_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
-}
+::read_corner_spef $::env(RESULTS_DIR)/5_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
