@@ -463,14 +463,6 @@ gain.
      - output register
      - 64
      - a read in the previous cycle
-   * - ``combiner``
-     - pair sums, four-way sum
-     - 106, 58
-     - a valid input, ``pair_valid``
-   * - ``beam_output``
-     - output buffer, one gate per word (16)
-     - 16 x 47
-     - a write into that word
 
 The least bank worth a gate follows from the typical Liberty energies: the
 gate's clock pin takes 14.55 fJ and 4.98 fF a cycle and a scan flop's clock
@@ -481,12 +473,14 @@ tree builder to balance, so only banks of 58 flops or more got one; 173
 banks with 4,594 flops of a partition load in under 1% of the cycles, and
 the partition's new gates cover 4,284 flops.
 
-The combiner's input register stays on the free clock, because its valid
-arrives over the arm route with no time left for a gate's enable. The gain's
-product and total also stay on the free clock: behind gates of their own
-the tree reached the product 0.5 ns after the total, and the repair strung a
-chain of 40 buffers on the add between them (review case I28). The enable
-of a gate is timed against the gate's own clock pin, which is the earliest
+The top's registers stay on the free clock. The tree builder hangs a gate's
+clock pin on the trunk that it balances to the partitions' pins, about
+1.1 ns ahead of the branch that it delays for the top's own registers, so
+with gates on the combiner, the gain and the output buffer the top's tree
+step ended 1.06 to 1.47 ns short, every failing endpoint behind a gate
+(review case I28). Release 1.1's top, without gates, met setup.
+
+The enable of a gate is timed against the gate's own clock pin, which is the earliest
 point of its branch, so an enable has about one clock-tree depth less than a
 register's data. Every enable comes from a register through at most a
 compare and an AND.
@@ -506,10 +500,10 @@ block's insertion.
 The top's clock power in release 1.1 was 17.2 mW. Traced from the
 ``clk_core`` port to the four partition pins, the trunks are 32 buffers
 that took 1.05 mW; the other 16 mW went to the tree of the top's own 2,208
-registers, whose branches are delayed to the partitions' insertion. The
-gates above take 916 of those registers off the free tree. The trunks are
-left as they are, because they set the block-wide skew and insertion and
-hold only 6% of the top's clock power.
+registers, whose branches are delayed to the partitions' insertion, and
+which stay on the free tree as said above. The trunks are left as they are,
+because they set the block-wide skew and insertion and hold only 6% of the
+top's clock power.
 
 RTL freeze
 ----------

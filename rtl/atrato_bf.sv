@@ -395,7 +395,6 @@ module atrato_bf
   combiner u_combiner (
     .clk        (clk_core),
     .rst_n      (rst_core_sync_n),
-    .scan_en    (scan_en),
     .part_valid (part_valid),
     .part_beam  (part_beam),
     .part_data  (part_data),
@@ -428,7 +427,6 @@ module atrato_bf
   beam_output u_beam_output (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_beam   (write_beam),
     .write_data   (write_data),

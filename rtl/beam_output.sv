@@ -3,7 +3,6 @@ module beam_output
 (
   input  logic                               clk,
   input  logic                               rst_n,
-  input  logic                               scan_en,
 
   input  logic                               write_valid,
   input  logic [5:0]                         write_beam,
@@ -43,32 +42,18 @@ module beam_output
   assign head = store[read_pointer];
   assign free_room = 5'(DEPTH) - stored - 5'(beam_valid);
 
-  // all channels of a beam in one cycle, each word behind its own clock gate
-  for (genvar word = 0; word < DEPTH; word++) begin : g_word
-    logic [3:0] channel;
-    logic       word_clk;
-    word_t      entry;
-
-    assign channel = 4'(word) - write_pointer;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_valid && channel < 4'(BEAM_CHANNELS)),
-      .test_enable (scan_en),
-      .gclk        (word_clk)
-    );
-
-    // taken modulo the channel count, so that a single channel's fields stay constant
-    always_ff @(posedge word_clk) begin
-      entry <= '{
-        data:   write_data[channel % 4'(BEAM_CHANNELS)],
-        id:     {2'(channel % 4'(BEAM_CHANNELS)), write_beam},
-        sample: write_sample,
-        last:   (channel % 4'(BEAM_CHANNELS) == 4'(BEAM_CHANNELS - 1)) && (write_beam == 6'd63)
-      };
+  // all channels of a beam in one cycle
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      for (int c = 0; c < BEAM_CHANNELS; c++) begin
+        store[4'(write_pointer + 4'(c))] <= '{
+          data:   write_data[c],
+          id:     {2'(c), write_beam},
+          sample: write_sample,
+          last:   (c == BEAM_CHANNELS - 1) && (write_beam == 6'd63)
+        };
+      end
     end
-
-    assign store[word] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,7 +3,6 @@ module combiner
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic                                       scan_en,
 
   input  logic [PARTITIONS-1:0]                      part_valid,
   input  logic [PARTITIONS-1:0][5:0]                 part_beam,
@@ -71,20 +70,7 @@ module combiner
     end
   end
 
-  // the pair and sum stages are clocked only when a beam moves through them.
-  // The input register stays on the free clock, because its valid arrives
-  // over the arm route with no time left for a gate's enable.
-  logic pair_clk;
-  logic sum_clk;
-
-  clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (|input_valid),
-    .test_enable (scan_en),
-    .gclk        (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
+  always_ff @(posedge clk) begin
     pair_beam <= beam;
     for (int k = 0; k < 2; k++) begin
       for (int c = 0; c < BEAM_CHANNELS; c++) begin
@@ -106,18 +92,15 @@ module combiner
   end
 
   // the sum is held until the next beam, since the gain multiply takes two cycles
-  clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (pair_valid),
-    .test_enable (scan_en),
-    .gclk        (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    sum_beam <= pair_beam;
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      sum_beam <= pair_beam;
+    end
     for (int c = 0; c < BEAM_CHANNELS; c++) begin
       for (int part = 0; part < 2; part++) begin
-        sum_data[c][part] <= 26'(signed'(pair_sum[0][c][part])) + 26'(signed'(pair_sum[1][c][part]));
+        if (pair_valid) begin
+          sum_data[c][part] <= 26'(signed'(pair_sum[0][c][part])) + 26'(signed'(pair_sum[1][c][part]));
+        end
       end
     end
   end

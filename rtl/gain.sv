@@ -197,14 +197,9 @@ module gain
     end
   end
 
-  // Product and total load on their valid from the free clock. Behind two
-  // gates of their own the tree reached the product 0.5 ns after the total,
-  // and the repair strung 40 buffers on the add between them.
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      product_beam <= sum_beam;
-      product <= reduced;
-    end
+    product_beam <= sum_beam;
+    product <= reduced;
   end
 
   // rounding bit and the one carry-propagate add
@@ -236,12 +231,10 @@ module gain
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      total_beam <= product_beam;
-      for (int c = 0; c < BEAM_CHANNELS; c++) begin
-        for (int part = 0; part < 2; part++) begin
-          total[c][part] <= total_next[c][part][WIDTH-1:8];
-        end
+    total_beam <= product_beam;
+    for (int c = 0; c < BEAM_CHANNELS; c++) begin
+      for (int part = 0; part < 2; part++) begin
+        total[c][part] <= total_next[c][part][WIDTH-1:8];
       end
     end
   end

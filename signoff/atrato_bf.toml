@@ -62,6 +62,10 @@ reason = "beam_id carries the channel in bits 7:6, and BEAM_CHANNELS is 1, so sy
 
 # Registers that synthesis moved, compared by the random runs.
 [[retimed]]
+registers = ["u_beam_output.store"]
+reason = "with one beam channel the two channel bits of every output-buffer word are constant; synthesis drops them from the memory before mapping it to flip-flops and numbers the 47 bits left from 0, so each word's bits above bit 14 carry the name of the RTL bit two places lower"
+
+[[retimed]]
 registers = ["u_gain.product[42]", "u_gain.product[43]", "u_gain.product[44]", "u_gain.product[45]", "u_gain.product[126]", "u_gain.product[127]", "u_gain.product[128]", "u_gain.product[129]"]
 reason = "bits 3:0 of each carry-save product's carry word are always 0 (product bits 3:0 and 87:84, removed as constants), so bits 3:0 of its sum word reach only total bits below 8, which are not kept; synthesis removes those sum registers"
 
