@@ -438,9 +438,9 @@ not yet passing is listed as open in the README status table.
        1.1's top reads the same at that step was not compared; its sign-off
        read 74 ps at the typical corner.
      - not known
-     - Sink buffering is limited to the partition. The top's tree on the
-       gated RTL is to be read before the top is routed.
-     - open
+     - Sink buffering is limited to the partition. The top's registers are
+       back on the free clock (I28).
+     - top sign-off ``clocks``
    * - I28
      - The gated top's tree step (run 42's placed top, commit ``d10d661``)
        ends at -1.43 ns of setup. Its worst path, from ``u_gain/round_place``
@@ -451,8 +451,15 @@ not yet passing is listed as open in the README status table.
        1.1's top read -0.74 and then -0.11 ns at the same step (run 40) and
        met setup after global routing's chain removal and repair.
      - serious
-     - Open. To be read from the paths before the top is routed.
-     - open
+     - Read on the repaired RTL's top at the same step: every failing
+       endpoint was behind a gate. The tree builder hangs a gate's clock pin
+       on the trunk that it balances to the partition pins, so the gated
+       branches reached their registers about 1.1 ns before the free
+       registers that feed them (``pair_sum[35]`` at 4.90 ns against
+       6.01 ns). With the gain ungated the combiner's pair sums failed by
+       1.06 ns instead. The top's registers are back on the free clock, as in
+       release 1.1; the partitions keep their gates.
+     - top sign-off ``slack``
    * - D1
      - A ``COMMIT`` before any due index had reached the top took mc from
        the sequencer's next output, which is 0 after ``rst_core_n``. With
@@ -466,7 +473,7 @@ not yet passing is listed as open in the README status table.
        locked partition has a newest index. The filter starts 8 cycles after
        the due index is reported, so no partition begins an output that the
        top's due index did not include before the commit reaches it.
-     - ``commit_early``
+     - ``commit_early``, ``commit_reset``
    * - D2
      - A frame whose index byte was hit by a bit error, or that held a K27.7
        in its payload, emptied and overwrote the raw-history slot of the
@@ -485,7 +492,7 @@ not yet passing is listed as open in the README status table.
      - The filter starts 8 cycles after the due index is reported, more
        than the 6 registers from the due index to the filter's start
        index (same change as D1).
-     - no directed run yet; see the README
+     - ``start_timeout``
    * - D4
      - A partition kept one pending load and copied the shadows when it
        loaded. A lane unlocked when a commit completed later loaded shadows
