@@ -16,16 +16,16 @@ atrato_bf,timed_endpoints,13193
 atrato_bf,wire_length_um,2.9483e+06
 lane_partition,bench_beam_cycles,4374
 lane_partition,bench_outputs_missed,0
-lane_partition,cell_area_um2,1.03836e+06
-lane_partition,core_area_um2,2.588e+06
-lane_partition,die_area_um2,2.61684e+06
-lane_partition,excepted_endpoints,112
+lane_partition,cell_area_um2,1.09844e+06
+lane_partition,core_area_um2,2.64701e+06
+lane_partition,die_area_um2,2.67618e+06
+lane_partition,excepted_endpoints,114
 lane_partition,exceptions,18
-lane_partition,hold_slack_ns,0.070382
+lane_partition,hold_slack_ns,0.063242
 lane_partition,max_delays_ns,5
 lane_partition,period_ns,7.44
-lane_partition,power_mw,61.6322
-lane_partition,setup_slack_ns,0.052058
-lane_partition,synth_cells,49093
-lane_partition,timed_endpoints,41269
-lane_partition,wire_length_um,2.52132e+06
+lane_partition,power_mw,16.7865
+lane_partition,setup_slack_ns,0.236576
+lane_partition,synth_cells,47027
+lane_partition,timed_endpoints,45759
+lane_partition,wire_length_um,2.58971e+06
