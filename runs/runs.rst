@@ -391,7 +391,16 @@ exclude the SRAM macros.
      - 0
      - clean (partition)
      - partition 16.49 mW in the workload (61.63 in release 1.1), 60,104 placed cells
+   * - 43
+     - ``make signoff`` steps of the repaired RTL (review cases D1 to D5), the partition's stages to routing reused from its first pass
+     - partition: SIGNOFF PASS; top: ECO step when recorded
+     - +0.237 (partition); -0.01 (top, global route)
+     -
+     - +0.063 (partition)
+     - 0
+     - clean (partition)
+     - partition 16.79 mW in the workload, die 2,676,200 um2
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 42), :doc:`gray_table` and :doc:`views` (run 40).
+and 37 to 43), :doc:`gray_table` and :doc:`views` (run 40).

@@ -1,6 +1,67 @@
 Sign-off record
 ===============
 
+Run 43
+------
+
+Run 43 is the record of the repaired design (review cases D1 to D5). It ran
+the steps of ``make signoff`` in one build at eight threads a stage, from
+13:56 UTC, on the commits named below as each fix landed; a stage was built
+again only where its inputs changed. The partition's stages up to routing
+come from the RTL of commit ``d0e1eb8`` (the same partition RTL as the
+record commit), and its ECO, final step and views from commit
+``a18c1c7``; the top from synthesis to the clock tree on commit ``a18c1c7`` and from global routing on commit ``2f64bba``.
+No ``make signoff`` from an empty ``build/`` was run on this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS: 30 checks
+     - 16.79 mW in the workload (release 1.1: 61.63); setup +0.237 ns,
+       hold +0.063 ns (fast corner); 47,027 synthesized cells, 44,006
+       logic cells; die 2,676,200 um2 (at most 2,692,000); core clock
+       2.84 ns mean arrival and 0.358 ns port skew at the slow corner,
+       113 ps worst clock-pin slew at the typical corner; IR drop 0.033%
+       (VDD) and 0.040% (VSS) fed over its TopMetal1 pins; DRC, LVS,
+       antennas, routing, equivalence, gate-level bench and mutants (27
+       of 30, 16 of 20) pass
+   * - ``atrato_bf``
+     - not finished when this was written: global route without overflow
+       and setup -0.01 ns on its estimates; the ECO step was routing
+     -
+
+Three fixes came out of the run itself, each rerun from the stage it
+changed:
+
+* The first sign-off of the partition read setup -0.085 ns at the slow
+  corner (``u_ve_store`` bank 1 ``rdata[33]`` to a channel's
+  ``sample_sum9``, two endpoints), where the ECO's own extraction had read
+  +0.18 ns. Sign-off scales the nominal extraction by 1.12 at the slow
+  corner and 0.88 at the fast one through the SPEF's ``C_UNIT``; the ECO
+  read it unscaled, and the net carries 128 fF behind a
+  ``sg13g2_sdfrbpq_1``. The ECO now reads a scaled copy per corner
+  (``flow/common/eco.tcl``); it then read -0.09 ns before its repair and
+  +0.24 ns after it, and sign-off +0.237 ns. The electrical and clock-slew
+  rows of run 42 were stale (both checks pass) and went.
+* The top's tree step ended at -1.47 ns with the gain's product and total
+  ungated (commit ``a5a944b``): every failing endpoint was behind a gate,
+  the combiner's pair sums at -1.06 ns on placement estimates. The tree
+  builder hangs a gate's clock pin on the trunk that it balances to the
+  partition pins, so ``pair_sum`` was clocked at 4.90 ns against 6.01 ns
+  for its launching register. The top went back to release 1.1's gate-free
+  registers (commit ``a18c1c7``, review case I28); its tree step then read
+  -0.58 ns in the flow and +0.15 ns on placement estimates at the slow
+  corner, and -0.01 ns after global routing.
+* The top's global route failed with 11 overflows at the west mouth of the
+  40 um channel between ``u_lane1`` and ``u_lane0``, where ``u_lane0``'s
+  core-side nets turn west; the partition is 24 um taller than in release
+  1.1. With no capacity kept back on Metal3 and Metal5 the route had no
+  overflow (commit ``2f64bba``).
+
 Run 42
 ------
 

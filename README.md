@@ -17,75 +17,81 @@ Release 1.1 is signed off: run 40 (commit `23d4d52`, record in
 `atrato_bf` (30 checks) with nothing open, and every own check. Release 1.1
 is release 1.0 (run 39, a clean `make signoff` of commit `f6db6c0`) less
 the repair buffers whose need went: 2 in each partition and 19 in the top
-(`runs/size.rst`). The figures below come from run 40 unless the row names
-another run; where run 40 moved a figure, the row says so. The picture is
-run 40's routed top with its partitions, SRAMs, the top's units, the lane
+(`runs/size.rst`). The picture is run 40's routed top with its partitions, SRAMs, the top's units, the lane
 port buffers and the TopMetal2 straps, drawn by `make
 snapshot-final-atrato_bf` (`flow/common/snapshot.tcl` and
 `flow/common/snapshot.py`).
 
-The main branch now holds the design for release 1.2, which is not signed
-off: clock gates on the register banks that hold (commit `e7281ed`) and a
-partition clock tree of `sg13g2_buf_8` (commit `9821123`) take the
-partition's workload power from 61.6 to 16.5 mW (run 42,
-`runs/signoff_record.rst`), against a power budget of 40 mW for each
-partition and 184 mW for the block (`doc/plan.rst`, Power). Run 42's
-partition sign-off fails on two clock nets over the fanout limit, two SRAM
-data pins over their capacitance limit, six clock pins over the 150 ps slew
-limit and `record`; the flow fixes of commits `f0802f8` and `d10d661` are
-checked at the clock tree but not yet run to sign-off. The top's clock-tree
-step crashed in run 42 and passes with the fix of commit `bd4a8f5`, but
-ends at -1.43 ns of setup (review case I28), so the top has not been routed
-on the gated RTL and the block's power on it is not measured yet.
+The main branch holds the repaired design, laid out in run
+43 (`runs/signoff_record.rst`): the RTL of the clock gates with the mends
+of review cases D1 to D5, the configuration commit's index
+before any due index, the raw history's writes of a lost frame, the start
+decision's stale due index, a partition's pending load of taps and
+coefficients, and `CODE_ERR` at a reset, each with a directed bench run
+that fails on the RTL of commit `e5dce12`. The partitions keep their clock
+gates (16.8 mW each in the workload, release 1.1: 61.6 mW); the top's
+registers are back on the free clock, as in release 1.1 (review case I28).
+Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks); the top had not finished its layout when this was written.
+Release 1.2 is not made: no `make signoff` from an empty `build/` and no
+`signoff run --release` has been run on this design. Unless a row names
+another run, the figures below come from run 43.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass, about 15 s; gated RTL: all pass, 41 s in a CI run, where sign-off notes that over 40 s slows its gate-level and mutant runs; 47 s beside other runs where release 1.1's RTL took 34 s | `make bench`, `signoff --only bench` |
+| bench on the RTL | all pass | all 21 runs pass: the twelve of sign-off's bench and nine directed runs for review cases D1 to D5, each failing on the RTL of commit `e5dce12`; 40 to 52 s for all 21 with four build threads | `make bench` (in `make ci`); sign-off's bench takes the first twelve |
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants` |
-| mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off run |
-| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.1% | `signoff --only coverage` |
-| four-state outputs after reset | no unknown control output | 42,492 checks pass | `make xcheck`, run 40 |
-| scan shift, every chain | exact shift | partition: 7,510 flops on 4 chains pass; block: 32,336 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf`, run 40 |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 45,871 logic, 49,093 synthesized, 61,369 placed (61,371 in run 39) | partition sign-off, run 40 |
-| cells, `atrato_bf` own logic | 28,000 planned | 17,138 logic, 18,216 in all at synthesis | runs/size.rst |
-| cells in all | 86,000 estimated in the plan; corrected to the measured 270,237 | 270,237 placed at `BEAM_CHANNELS` = 1 (4 x 61,369 in the partitions, 24,761 in the top; release 1.0: 270,258). The estimate assumed 18,000 cells per partition; the specification's arithmetic (a 14 x 16 delay multiply pair and a three-multiply rotation per VE read, two configuration copies) needs 45,871 logic cells a partition, and synthesis buffers and ties, the clock trees, scan and repair bring it to 61,369 placed (runs/size.rst) | run 40 |
-| partition utilization | 53% | 54.5% | partition sign-off, run 40 |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.052 ns / +0.070 ns, SIGNOFF PASS | partition sign-off, run 40 (and runs 16, 31, 33, 39) |
-| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.35 ns mean arrival; skew 0.42 ns in run 39, whose tree run 40 kept unchanged | partition sign-off, run 40 |
-| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.09% | partition sign-off, run 40 |
-| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | release 1.1: 61.6 mW in the workload; gated RTL: 16.5 mW (clock 6.6, sequential 7.1, combinational 2.1, SRAMs 0.7), goal met, sign-off FAIL on other checks | partition sign-off, runs 40 and 42 |
-| `atrato_bf` setup / hold, all corners and modes | 0 | +0.324 ns / +0.108 ns (shift at the fast corner), SIGNOFF PASS; run 39: +0.323 / +0.108 ns; run 33: +0.248 / -0.228 ns | top sign-off, run 40 |
-| lane ports with a buffer of the top's | 44 of 44 | 44 (run 33: none) | top sign-off `electrical`, run 40 |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top registers 3.78 ns mean arrival, slew 74 ps; skew 0.23 ns in run 39 (`make clock-trees` in run 40: 0.240 ns over the top's 2,208 core pins at the slow corner) | top sign-off, run 40 |
-| `atrato_bf` route, DRC, LVS, antennas, IR drop | clean, 2.0% | no overflow, clean, clean, clean, 0.21% fed over the whole TopMetal2 straps | top sign-off, run 40 |
-| `atrato_bf` power | at most 184 mW | release 1.1: 275.9 mW with the four partitions, in the workload; gated RTL: not measured, the top's clock-tree step crashed in run 42 | top sign-off, runs 40 and 42 |
-| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | VDD 0.061% + 0.205% = 0.27%, VSS 0.092% + 0.182% = 0.27%, with the top fed over the whole TopMetal2 straps, which leaves out the drop along them. Fed only at the strap ends on the west and east edges, where the chip can feed them, the top's share is estimated at 1.64% at 276 mW and 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs, run 40; estimate on the gated design's placed top |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met in the partition and flat at both corners, every bit in `runs/gray_table.rst` | `make gray-table`, run 40 |
-| flat timing across both levels | 0 | met in func at both corners (setup +0.052 ns, hold +0.070 ns at the fast corner) and in shift at both corners | `make flat-timing`, run 40 |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | insertion at most 4.398 ns, 0.561 ns block-wide at the slow corner, 0.338 ns at the fast one (run 33: 0.899 ns) | `make clock-trees`, run 40 |
-| lane clock trees | insertion 4.6 ns, skew 0.5 ns | insertion at most 0.632 ns, skew 0.182 ns at the slow corner (0.286 ns and 0.095 ns at the fast one), each lane | `make clock-trees`, run 40 |
-| channels between partitions | 40 um | 40.00 um between `u_lane1` and `u_lane0`, `u_lane1` and `u_lane2`, `u_lane2` and `u_lane3`; 120 um edge channels | `make utilization`, run 40 |
-| notch keep-out | no shape of the block in the notch | PASS (runs 33, 37, 39 and 40) | `make notch-check` |
+| mutants, top | 26 of 30, 14 of 20 | not run on run 43 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
+| mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off |
+| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top not run on run 43 (release 1.1: 98.6% and 97.1%) | both sign-offs |
+| four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
+| scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass (run 43); block: not run on run 43 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized | partition sign-off `size` |
+| cells, `atrato_bf` own logic | 28,000 planned | not counted on run 43 (release 1.1: 17,138 logic) | top sign-off `size` |
+| partition utilization | 53% | not measured on run 43 (release 1.1: 54.5%) | `make utilization` |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.237 ns / +0.063 ns (fast corner), SIGNOFF PASS | partition sign-off |
+| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.84 ns mean arrival, port skew 0.358 ns at the slow corner, clock-pin slew 113 ps | partition sign-off |
+| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.033% and VSS 0.040% | partition sign-off |
+| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.79 mW in the workload (release 1.1: 61.63 mW) | partition sign-off |
+| `atrato_bf` setup / hold, all corners and modes | 0 | not signed off: run 43's top was in its ECO step when this was written; release 1.1: +0.324 / +0.108 ns | top sign-off |
+| lane ports with a buffer of the top's | 44 of 44 | not signed off on run 43 (release 1.1: 44) | top sign-off `electrical` |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | not signed off on run 43 | top sign-off |
+| `atrato_bf` route, DRC, LVS, antennas | clean | global route without overflow; detailed route and sign-off not finished in run 43 | top sign-off |
+| `atrato_bf` power | at most 184 mW | not measured on run 43 (release 1.1: 275.9 mW); the partitions' four 16.79 mW and release 1.1's gate-free top's 29.4 mW give about 97 mW, an estimate | top sign-off |
+| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.033%, VSS 0.040% (run 43); the top's sign-off with the supply entering only at the strap ends on the west and east edges has not run; estimated at 0.70% at 100 mW and 1.64% at 276 mW with the partitions split into their pins (`doc/integration.rst`, Power). Release 1.1, fed over the whole straps: 0.27% per rail | both sign-offs; estimate in `doc/integration.rst`, Power |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | not run on run 43 (release 1.1: met at both corners, `runs/gray_table.rst`) | `make gray-table` |
+| flat timing across both levels | 0 | not run on run 43 (release 1.1: met in both modes at both corners) | `make flat-timing` |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | not run on run 43 (release 1.1: 0.561 ns block-wide at the slow corner) | `make clock-trees` |
+| lane clock trees | insertion 4.6 ns, skew 0.5 ns | not run on run 43 (release 1.1: insertion at most 0.632 ns, skew 0.182 ns) | `make clock-trees` |
+| channels between partitions | 40 um | not measured on run 43 (release 1.1: 40.00 um) | `make utilization` |
+| notch keep-out | no shape of the block in the notch | not run on run 43 (release 1.1: PASS) | `make notch-check` |
 
-`signoff/pending` lists run 42's three partition failures, each with its
-fix and what has not run. The history of the runs and of the faults met on
-the way is in `runs/routing.rst` and `doc/design_review.rst` (cases I6, I8
-to I28). `BEAM_CHANNELS` is 1,
-the legal value nearest the planned cell count (runs/size.rst). The RTL of
-release 1.1 was frozen at commit `2b51195`; the freeze is lifted for the
-power work and set again at the release commit of 1.2 (`doc/plan.rst`).
+`signoff/pending` is empty. The history of the runs and of the faults met
+on the way is in `runs/routing.rst`, `runs/signoff_record.rst` and
+`doc/design_review.rst` (cases I6, I8 to I28 and D1 to D5). `BEAM_CHANNELS`
+is 1, the legal value nearest the planned cell count (`runs/size.rst`).
 The flow repeats exactly on the build machine from the committed files
 (`runs/repeatability.rst`).
 
+Sign-off's bench takes at most twelve runs, so the nine directed runs of
+cases D1 to D5 (`commit_early`, `commit_unlocked`, `commit_relock`,
+`commit_skew`, `commit_reset`, `start_timeout`, `lost_index`,
+`start_in_frame`, `code_error_reset`) run in `make bench` and `make ci`
+only; sign-off's gate-level runs and mutants do not use them. Two of them
+sweep a timing window: `commit_reset` hits the window on 5 of its 25
+trials on the RTL of commit `e5dce12` and `start_timeout` on 5 of its 17.
+Sign-off's IR check ties each partition's supply pins into one node, which
+understates the drop along the top's straps across a partition; the
+estimate with the partitions split into their pins is in
+`doc/integration.rst` (Power). No ECO script or metal patch lies outside
+the flow: the ECO steps are stages of `make signoff`.
+
 ## Release
 
-Release 1.2 (the clock gates and the power budget) is not made yet. Its
-design is on the main branch; it will be released once a `make signoff` from
-an empty `build/` passes at both levels with the block within 184 mW, and
-is recorded in `runs/signoff_record.rst`. Releases 1.1 and 1.0 stay
-buildable at their commits.
+No release has been made of the design on the main branch: run 43 is
+not a `make signoff` from an empty `build/`, and `signoff run --release`
+has not been run on it. Releases 1.1 and 1.0 stay buildable at their
+commits.
 
 Release 1.1 is the design of commit `23d4d52`: the RTL of commit `2b51195`
 and the flow of release 1.0 with the ECO stage's removal of the repair
@@ -109,11 +115,14 @@ with an empty `build/`, SIGNOFF PASS and `--release` PASS at both levels.
 Release 1.1 differs from it by 2 buffers in each partition and 19 in the
 top, and by 6 antenna diodes in the top.
 
-The hand-off views (`make views`: GDS, LEF, Liberty at three corners,
-netlist, SPEF at three corners, SDC of both modes, each read back) were
-built from run 40's build (`runs/views.rst`); views are built, never
-committed. The pin order tables in `doc/integration.rst` and the Gray bus
-table come from run 40.
+The hand-off views (`make views`: GDS, LEF, Liberty of each mode at three
+corners, netlist, SPEF at three corners, SDC of both modes, each read back)
+were last built from run 40's build, with the `func` Liberty only
+(`runs/views.rst`); `make views` now writes a `func` and a `shift` Liberty
+for each level and corner (`doc/integration.rst`, Timing views), and has
+not been run on run 43's build. Views are built, never committed. The pin
+order tables in `doc/integration.rst` and the Gray bus table document come
+from run 40.
 
 Left open at the release, not a sign-off check: the items that the block
 leaves to chip integration (`doc/integration.rst`).
