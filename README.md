@@ -17,24 +17,25 @@ Release 1.1 is signed off: run 40 (commit `23d4d52`, record in
 `atrato_bf` (30 checks) with nothing open, and every own check. Release 1.1
 is release 1.0 (run 39, a clean `make signoff` of commit `f6db6c0`) less
 the repair buffers whose need went: 2 in each partition and 19 in the top
-(`runs/size.rst`). The picture is run 40's routed top with its partitions, SRAMs, the top's units, the lane
-port buffers and the TopMetal2 straps, drawn by `make
-snapshot-final-atrato_bf` (`flow/common/snapshot.tcl` and
+(`runs/size.rst`). The picture is run 40's routed top with its partitions,
+SRAMs, the top's units, the lane port buffers and the TopMetal2 straps,
+drawn by `make snapshot-final-atrato_bf` (`flow/common/snapshot.tcl` and
 `flow/common/snapshot.py`).
 
-The main branch holds the repaired design, laid out in run
-43 (`runs/signoff_record.rst`): the RTL of the clock gates with the mends
-of review cases D1 to D5, the configuration commit's index
-before any due index, the raw history's writes of a lost frame, the start
+The main branch holds the repaired design of run 43
+(`runs/signoff_record.rst`): the partitions' clock gates with the mends of
+review cases D1 to D5, which are the configuration commit's index before
+any due index, the raw history's writes of a lost frame, the start
 decision's stale due index, a partition's pending load of taps and
-coefficients, and `CODE_ERR` at a reset, each with a directed bench run
+coefficients, and `CODE_ERR` at a reset. Each mend has a directed bench run
 that fails on the RTL of commit `e5dce12`. The partitions keep their clock
-gates (16.8 mW each in the workload, release 1.1: 61.6 mW); the top's
+gates (16.8 mW each in the workload, release 1.1: 61.6 mW), and the top's
 registers are back on the free clock, as in release 1.1 (review case I28).
-Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks); the top had not finished its layout when this was written.
-Release 1.2 is not made: no `make signoff` from an empty `build/` and no
-`signoff run --release` has been run on this design. Unless a row names
-another run, the figures below come from run 43.
+Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks). The top had not
+finished its layout when this was written, so the block is not signed off
+on this design. Release 1.2 is not made: no `make signoff` from an empty
+`build/` and no `signoff run --release` has been run on it. Unless a row
+names another run, the figures below come from run 43.
 
 | target | specification | measured | run |
 |---|---|---|---|
