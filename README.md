@@ -47,7 +47,7 @@ names another run, the figures below come from run 43.
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top not run on run 43 (release 1.1: 98.6% and 97.1%) | both sign-offs |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
 | scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass (run 43); block: not run on run 43 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized | partition sign-off `size` |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 62,458 placed (run 43; release 1.1: 61,369) | partition sign-off `size` |
 | cells, `atrato_bf` own logic | 28,000 planned | not counted on run 43 (release 1.1: 17,138 logic) | top sign-off `size` |
 | partition utilization | 53% | not measured on run 43 (release 1.1: 54.5%) | `make utilization` |
 | `lane_partition` setup / hold, all corners and modes | 0 | +0.237 ns / +0.063 ns (fast corner), SIGNOFF PASS | partition sign-off |
