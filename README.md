@@ -85,7 +85,10 @@ Sign-off's IR check ties each partition's supply pins into one node, which
 understates the drop along the top's straps across a partition; the
 estimate with the partitions split into their pins is in
 `doc/integration.rst` (Power). No ECO script or metal patch lies outside
-the flow: the ECO steps are stages of `make signoff`.
+the flow: the ECO steps are stages of `make signoff`. `make cell-classes` fails on run 43's partition:
+1,413 of its 62,458 placed cells match no class, among them the ECO's SRAM
+output buffers (`macro_out_buf_*`) and the clock buffers behind the new
+gates, whose names the report does not know yet.
 
 ## Release
 
