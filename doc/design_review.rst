@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, the passes through layout and sign-off found the
-cases I1 to I28, and directed cases on the RTL of the gated design found the
+cases I1 to I29, and directed cases on the RTL of the gated design found the
 cases D1 to D5. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
@@ -460,6 +460,18 @@ not yet passing is listed as open in the README status table.
        1.06 ns instead. The top's registers are back on the free clock, as in
        release 1.1; the partitions keep their gates.
      - top sign-off ``slack``
+   * - I29
+     - With the held configuration set and the frame buffer the partition
+       is 24 um taller, and the top's global route overflowed by 11 at the
+       west mouth of the channel between ``u_lane1`` and ``u_lane0``, where
+       ``u_lane0``'s core-side nets turn west (run 43). With no capacity kept
+       back on Metal3 and Metal5 the global route passed, but the ECO's
+       detailed route of 2,109 nets stalled at about 1,190 violations.
+     - serious
+     - Open. The global route passes; the ECO's route is to be read for
+       where its shorts lie, and the capacity at the mouth or the number of
+       nets the ECO reroutes reduced.
+     - open
    * - D1
      - A ``COMMIT`` before any due index had reached the top took mc from
        the sequencer's next output, which is 0 after ``rst_core_n``. With

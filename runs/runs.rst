@@ -393,8 +393,8 @@ exclude the SRAM macros.
      - partition 16.49 mW in the workload (61.63 in release 1.1), 60,104 placed cells
    * - 43
      - ``make signoff`` steps of the repaired RTL (review cases D1 to D5), the partition's stages to routing reused from its first pass
-     - partition: SIGNOFF PASS; top: ECO step when recorded
-     - +0.237 (partition); -0.01 (top, global route)
+     - partition: SIGNOFF PASS; top: ECO's detailed route stopped, not converging (1,187 violations)
+     - +0.237 (partition); -0.01 (top, global route), +0.123 (top, ECO sizing)
      -
      - +0.063 (partition)
      - 0

@@ -30,9 +30,11 @@ No ``make signoff`` from an empty ``build/`` was run on this design.
        antennas, routing, equivalence, gate-level bench and mutants (27
        of 30, 16 of 20) pass
    * - ``atrato_bf``
-     - not finished when this was written: global route without overflow
-       and setup -0.01 ns on its estimates; the ECO step was routing
-     -
+     - not signed off: the ECO step's routing did not converge and was
+       stopped, so the top has no final database
+     - global route without overflow, setup -0.01 ns and hold +0.15 ns on
+       its estimates; the ECO's sizing took setup from -0.158 to +0.123 ns
+       on extracted, scaled parasitics
 
 Three fixes came out of the run itself, each rerun from the stage it
 changed:
@@ -61,6 +63,22 @@ changed:
   core-side nets turn west; the partition is 24 um taller than in release
   1.1. With no capacity kept back on Metal3 and Metal5 the route had no
   overflow (commit ``2f64bba``).
+
+The top's ECO step then did not finish. Its clock ECO took out or resized
+13 partition clock buffers and routed 27 nets again in 15 minutes (100
+violations left after eight iterations, none after the stubborn tiles). The
+ECO proper removed 16 repair buffers, resized 701 cells for setup and
+routed 2,109 nets again; its detailed route went from 5,289 violations to
+1,387 in three iterations and then stalled (1,197, 1,187), most of them
+shorts on Metal2 (406), Metal3 (351) and Metal4 (211). The run was stopped
+at 18:19 UTC in the seventh iteration. The global route's Metal3 and Metal5
+now keep no capacity back, which the incremental route of the ECO then
+lacks; the cause is not yet separated from the number of nets that the ECO
+reroutes (review case I29). The top has no final database, and neither its
+sign-off nor the own checks that need it (block scan shift, flat timing,
+clock trees, Gray table, utilization and channels, notch check) ran on run
+43. The partition's scan shift (8,314 flops on 4 chains) and the four-state
+check on the repaired RTL (42,574 checks) passed.
 
 Run 42
 ------

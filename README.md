@@ -31,9 +31,10 @@ coefficients, and `CODE_ERR` at a reset. Each mend has a directed bench run
 that fails on the RTL of commit `e5dce12`. The partitions keep their clock
 gates (16.8 mW each in the workload, release 1.1: 61.6 mW), and the top's
 registers are back on the free clock, as in release 1.1 (review case I28).
-Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks). The top had not
-finished its layout when this was written, so the block is not signed off
-on this design. Release 1.2 is not made: no `make signoff` from an empty
+Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks). The top's
+global route passed, but its ECO's detailed route stalled at 1,187
+violations and was stopped (review case I29), so the top has no final
+layout and the block is not signed off on this design. Release 1.2 is not made: no `make signoff` from an empty
 `build/` and no `signoff run --release` has been run on it. Unless a row
 names another run, the figures below come from run 43.
 
@@ -46,7 +47,7 @@ names another run, the figures below come from run 43.
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top not run on run 43 (release 1.1: 98.6% and 97.1%) | both sign-offs |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass (run 43); block: not run on run 43 | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass (run 43); block: not run on run 43, no final netlist | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
 | cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 62,458 placed (run 43; release 1.1: 61,369) | partition sign-off `size` |
 | cells, `atrato_bf` own logic | 28,000 planned | not counted on run 43 (release 1.1: 17,138 logic) | top sign-off `size` |
 | partition utilization | 53% | not measured on run 43 (release 1.1: 54.5%) | `make utilization` |
@@ -54,10 +55,10 @@ names another run, the figures below come from run 43.
 | `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core 2.84 ns mean arrival, port skew 0.358 ns at the slow corner, clock-pin slew 113 ps | partition sign-off |
 | `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.033% and VSS 0.040% | partition sign-off |
 | `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.79 mW in the workload (release 1.1: 61.63 mW) | partition sign-off |
-| `atrato_bf` setup / hold, all corners and modes | 0 | not signed off: run 43's top was in its ECO step when this was written; release 1.1: +0.324 / +0.108 ns | top sign-off |
+| `atrato_bf` setup / hold, all corners and modes | 0 | not signed off on run 43: -0.01 ns / +0.15 ns after global routing and +0.123 ns after the ECO's sizing, on the flow's estimates; release 1.1: +0.324 / +0.108 ns | top sign-off |
 | lane ports with a buffer of the top's | 44 of 44 | not signed off on run 43 (release 1.1: 44) | top sign-off `electrical` |
 | top clock tree | insertion 5.1 ns, skew 0.6 ns | not signed off on run 43 | top sign-off |
-| `atrato_bf` route, DRC, LVS, antennas | clean | global route without overflow; detailed route and sign-off not finished in run 43 | top sign-off |
+| `atrato_bf` route, DRC, LVS, antennas | clean | global route without overflow; the ECO's detailed route stalled at 1,187 violations and was stopped (review case I29), so no final layout; release 1.1: clean | top sign-off |
 | `atrato_bf` power | at most 184 mW | not measured on run 43 (release 1.1: 275.9 mW); the partitions' four 16.79 mW and release 1.1's gate-free top's 29.4 mW give about 97 mW, an estimate | top sign-off |
 | static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.033%, VSS 0.040% (run 43); the top's sign-off with the supply entering only at the strap ends on the west and east edges has not run; estimated at 0.70% at 100 mW and 1.64% at 276 mW with the partitions split into their pins (`doc/integration.rst`, Power). Release 1.1, fed over the whole straps: 0.27% per rail | both sign-offs; estimate in `doc/integration.rst`, Power |
 | Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | not run on run 43 (release 1.1: met at both corners, `runs/gray_table.rst`) | `make gray-table` |
@@ -67,9 +68,10 @@ names another run, the figures below come from run 43.
 | channels between partitions | 40 um | not measured on run 43 (release 1.1: 40.00 um) | `make utilization` |
 | notch keep-out | no shape of the block in the notch | not run on run 43 (release 1.1: PASS) | `make notch-check` |
 
-`signoff/pending` is empty. The history of the runs and of the faults met
+`signoff/pending` is empty. `runs/signoff.csv` holds run 43's partition
+figures and release 1.1's top figures. The history of the runs and of the faults met
 on the way is in `runs/routing.rst`, `runs/signoff_record.rst` and
-`doc/design_review.rst` (cases I6, I8 to I28 and D1 to D5). `BEAM_CHANNELS`
+`doc/design_review.rst` (cases I6, I8 to I29 and D1 to D5). `BEAM_CHANNELS`
 is 1, the legal value nearest the planned cell count (`runs/size.rst`).
 The flow repeats exactly on the build machine from the committed files
 (`runs/repeatability.rst`).
