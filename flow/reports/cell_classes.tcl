@@ -34,7 +34,7 @@ set classes {
   scan_enable_tree   {^sg13g2_buf_}              {^scan_enable_(root|tree(_[0-9]+)+)$}
   scan_port_buffers  {^sg13g2_buf_}              {^scan_(in|out)_?[0-9]*_buffer$}
   port_buffers       {^sg13g2_(buf_|dlygate)}    {^(input[0-9]+|output[0-9]+|.+_port_buffer|.+_pin_buffer|notch_buffer_.+)$}
-  repair_buffers     {^sg13g2_(buf|inv)_}        {^(place|rebuffer|split|wire|fanout|load_slew|max_cap|max_length)[0-9]+$}
+  repair_buffers     {^sg13g2_(buf|inv)_}        {^(place|rebuffer|split|wire|fanout|load_slew|max_cap|max_length)[0-9]+$|^macro_out_buf_[0-9]+$}
   hold_buffers       {^sg13g2_(buf_|dlygate)}    {^hold[0-9]+$}
   synthesis_buffers  {^sg13g2_buf_}              {^_[0-9]+_$}
   logic              {^sg13g2_}                  {^_[0-9]+_$}
@@ -98,7 +98,9 @@ foreach inst [$block getInsts] {
   set found [excluded $master]
   if {$found eq ""} {
     incr placed
-    set leaf [lindex [split [$inst getName] /] end]
+    # the part after the last hierarchy separator; a slash escaped by a
+    # backslash belongs to the name, as in a tree buffer named after its net
+    regsub {^.*[^\\]/} [$inst getName] "" leaf
     foreach {class master_pattern name_pattern} $classes {
       if {[regexp $master_pattern $master_name] && ($name_pattern eq "" || [regexp $name_pattern $leaf])} {
         set found $class
