@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, the passes through layout and sign-off found the
-cases I1 to I29, and directed cases on the RTL of the gated design found the
+cases I1 to I31, and directed cases on the RTL of the gated design found the
 cases D1 to D5. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
@@ -466,12 +466,47 @@ not yet passing is listed as open in the README status table.
        west mouth of the channel between ``u_lane1`` and ``u_lane0``, where
        ``u_lane0``'s core-side nets turn west (run 43). With no capacity kept
        back on Metal3 and Metal5 the global route passed, but the ECO's
-       detailed route of 2,109 nets stalled at about 1,190 violations.
+       detailed route of 2,109 nets stalled at about 1,190 violations. Its
+       setup swaps aimed at 0.5 ns and resized 701 cells. Every new routing
+       session on the routed top starts with hundreds of violations at
+       ``u_lane1``'s south-west pin field (x 90 to 200 um, y 380 to 450 um;
+       128 partition diodes in it, 224 of ``u_lane1``'s pins within 100 um
+       of it): a diagnostic session that rerouted 32 nets wrote 438 of its
+       1,023 first-pass markers there. At 0.5 ns, 54 rerouted nets had pins
+       on both sides of or inside that field.
      - serious
-     - Open. The global route passes; the ECO's route is to be read for
-       where its shorts lie, and the capacity at the mouth or the number of
-       nets the ECO reroutes reduced.
-     - open
+     - The swaps aim at 0.15 ns, the partition's ECO margin, since the ECO
+       reads capacitance scaled per corner as sign-off does: 206 cells
+       resized, 585 nets rerouted, 10 of them over the field, and the
+       route reached no violation (run 44). The field stays the place where a
+       routing session on the top converges slowest; a larger ECO can stall
+       there again.
+     - run 44, top ECO step
+   * - I30
+     - The partition's core tree does not balance its gated branches
+       against its ungated ones. From the block's clock port at the slow
+       corner, each partition's core registers and SRAM clock pins span
+       4.19 to 5.41 ns: skew 1.093 ns against 0.6 ns, insertion 5.41 ns
+       against 5.1 ns, block-wide skew 1.226 ns against 0.8 ns (run 44,
+       ``make clock-trees``). The latest are ``u_ve_store``'s SRAM clock
+       pins and queue entries behind their gates, the earliest ungated
+       registers of ``u_xtalk_cancel``. The fast corner meets (0.419 ns).
+       Sign-off's clock check, which judges port registers, passes.
+     - serious
+     - Open. The partition's tree is to be built again with its gated
+       branches balanced, which means a new layout of both levels.
+     - open; ``make clock-trees``
+   * - I31
+     - The partition's cells and macros cover 55.6% of its core against a
+       utilization of 53% (band 51 to 55%) (run 43, ``make
+       utilization``). The held configuration set, the frame buffer and
+       the clock gates' trees raised the cell area to 1,098,438 um2; the
+       die goal of 2,692,000 um2 in the locked limits was set from
+       1,038,360 um2 at 53%, and 55% would need about 2,704,000 um2.
+     - moderate
+     - Open. Meeting the band and the die goal at once needs fewer cells;
+       a larger die breaks the goal.
+     - open; ``make utilization``
    * - D1
      - A ``COMMIT`` before any due index had reached the top took mc from
        the sequencer's next output, which is 0 after ``rst_core_n``. With

@@ -400,7 +400,16 @@ exclude the SRAM macros.
      - 0
      - clean (partition)
      - partition 16.79 mW in the workload, die 2,676,200 um2
+   * - 44
+     - run 43's build, the top's ECO step (setup swaps aimed at 0.15 ns) and final step again
+     - top: SIGNOFF PASS (partition: run 43's SIGNOFF PASS)
+     - +0.122 (top)
+     -
+     - +0.105 (top, shift, fast)
+     - 0
+     - clean (top)
+     - block 97.54 mW in the workload; own checks: clock trees missed at the slow corner (partition skew 1.093 ns), partition utilization 55.6%
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 43), :doc:`gray_table` and :doc:`views` (run 40).
+and 37 to 44), :doc:`gray_table` (run 44) and :doc:`views` (run 40).

@@ -1,6 +1,106 @@
 Sign-off record
 ===============
 
+Run 44
+------
+
+Run 44 finishes run 43 in the same build, at eight threads a stage: the
+partition of run 43 (``lane_partition`` SIGNOFF PASS, its figures above)
+and the top's stages to detailed routing, with the top's ECO step and final
+step built again on commit ``63bd6b1``. The ECO step (the clock ECO
+again, then the ECO proper) ran from 19:40 to 21:45 UTC, the final step to
+21:50, and the top's ``signoff run --record`` then passed. The own checks ran on both levels' sign-off
+netlists and parasitics. No ``make signoff`` from an empty ``build/`` was
+run on this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``atrato_bf``
+     - SIGNOFF PASS: 30 checks
+     - setup +0.122 ns (func, slow), hold +0.105 ns (shift, fast, at the
+       lane code ports); 97.54 mW in the workload with each partition at
+       its 16.79 mW (release 1.1: 275.88 mW); IR drop 0.515% (VDD) and
+       0.475% (VSS) with the supply entering at the TopMetal2 strap ends;
+       core clock 4.57 ns mean arrival at the top's registers, port skew
+       0.118 ns at the slow corner, 91 ps worst clock-pin slew; 17,017
+       synthesized cells, 15,926 logic cells, 25,456 placed; die
+       20,394,451 um2; DRC, LVS, antennas, routing (0 router violations),
+       equivalence, gate-level bench, 44 lane ports buffered, coverage
+       98.6% of lines and 97.0% of branches, mutants 26 of 30 and 16 of 20
+
+The ECO's detailed route of run 43 stalled because its setup swaps aimed at
+0.5 ns of slack, a margin set when sign-off read 0.5 ns below the flow's
+unscaled extraction (run 21). Diagnostic sessions on run 43's routed top
+(scripts outside the tree, each stopped after one or two routing
+iterations) placed the stall: the routing markers gathered at
+``u_lane1``'s south-west pin field (x 90 to 200 um, y 380 to 450 um), where
+128 partition diodes stand and 224 of ``u_lane1``'s pins lie within
+100 um. A session that rerouted only the 32 nets of the buffer removal
+wrote 438 of its 1,023 first-pass markers there, so every new routing
+session on this top starts with that knot; the clock ECO untied it in 14
+iterations. At an aim of 0.5 ns, the pin boxes of 54 of the 2,109 rerouted
+nets overlapped the field (the table counts them so).
+
+::
+
+   aim     cells resized  nets rerouted  crossing the field  WNS after sizing
+   0.5 ns  701            2,109          54                 +0.124 ns
+   0.25    330            970            21                 +0.124
+   0.15    206            585            10                 +0.124
+   0.08    135            382            7                  +0.100
+
+With the capacitance scaled per corner as sign-off scales it, the
+partition's ECO and sign-off agree (+0.24 and +0.237 ns), so the top's
+swaps now aim at 0.15 ns, the partition's margin. The ECO step of commit
+``63bd6b1`` removed 16 repair buffers, resized 206 cells (WNS -0.158 to
++0.124 ns on the flow's scaled extraction) and routed 585 nets again. Its
+detailed route went 7,177, 1,951, 1,811, 690, held at 585 for five
+iterations, then 354, 208, 128, 67, 37, 8, 1 and 0 after 28 iterations; one
+antenna repair round (10 violations) routed again to 0. The flow then read
+setup +0.12 ns and hold +0.03 ns; sign-off read +0.122 ns and +0.105 ns.
+
+The own checks on run 44:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim-lane_partition``, ``make scan-sim-atrato_bf``
+     - PASS: 8,314 flops on 4 chains in the partition, 35,554 flops on
+       20 chains in the block
+   * - ``make flat-timing``
+     - PASS in both modes at both corners
+   * - ``make clock-trees``
+     - FAIL at the slow corner: the core tree in each partition spans
+       4.19 to 5.41 ns (skew 1.093 ns against 0.6 ns, insertion 5.41 ns
+       against 5.1 ns), block-wide skew 1.226 ns against 0.8 ns. The top's
+       own core registers span 0.219 ns and the lane trees 0.172 ns. PASS
+       at the fast corner (partition skew 0.419 ns). The latest pins are
+       the SRAM clock pins and queue entries of ``u_ve_store`` behind
+       their clock gates (5.32 to 5.41 ns), then ``u_raw_history`` (to
+       5.29 ns) and ``u_frame_unpack`` (to 5.17 ns); the earliest are
+       ungated registers of ``u_xtalk_cancel`` (4.32 ns). The partition's
+       tree does not balance its gated branches against its ungated ones.
+   * - ``make gray-table``
+     - PASS: partition and flat, both corners (``runs/gray_table.rst``)
+   * - ``make utilization``
+     - FAIL at the partition: cells and macros cover 55.6% of the core
+       against 53% (band 51 to 55%). The top's channels (40 um) and edges
+       pass. The partition's die goal of 2,692,000 um2 was set from
+       1,038,360 um2 of cells at 53%; run 43's partition has 1,098,438 um2,
+       and 55% would need a die of about 2,704,000 um2.
+   * - ``make notch-check``
+     - PASS
+   * - ``make xcheck``
+     - PASS, 42,574 checks
+   * - ``make cell-classes``
+     - PASS at both levels (``runs/size.rst``)
+
 Run 43
 ------
 

@@ -252,6 +252,57 @@ rules in the flow's check, and the ECO's antenna repair added 6 diodes.
 Every other class is unchanged. The block places 4 x 61,369 + 24,761 =
 270,237 cells in release 1.1.
 
+``make cell-classes`` on run 44's final databases (the partition is run
+43's, which run 44 reuses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lane_partition``, run 44
+     - ``atrato_bf``, run 44
+   * - logic
+     - 35,653
+     - 13,628
+   * - scan flops
+     - 8,314
+     - 2,298
+   * - port buffers
+     - 226
+     - 235
+   * - repair buffers
+     - 4,489
+     - 4,973
+   * - hold buffers
+     - 3,957
+     - 197
+   * - clock tree buffers
+     - 2,330
+     - 494
+   * - clock tree dummy loads
+     - 834
+     - 83
+   * - clock gates
+     - 38
+     - 0
+   * - scan-enable tree
+     - 1,957
+     - 585
+   * - scan port buffers
+     - 8
+     - 6
+   * - antenna diodes
+     - 49
+     - 1,202
+   * - tie cells
+     - 6,016
+     - 1,755
+   * - placed cells
+     - 63,871
+     - 25,456
+
+The block places 4 x 63,871 + 25,456 = 280,940 cells in run 44.
+
 A first removal on looser rules, tried on run 39's routed databases before
 run 40, let the driver's slew grow and counted 0.7 times its rise as extra
 delay. It took 265 buffers out of the partition and 1,474 out of the top,
