@@ -483,14 +483,15 @@ not yet passing is listed as open in the README status table.
        there again.
      - run 44, top ECO step
    * - I30
-     - The partition's core tree does not balance its gated branches
-       against its ungated ones. From the block's clock port at the slow
+     - The partition's core tree does not balance the latencies of its
+       gated branches. From the block's clock port at the slow
        corner, each partition's core registers and SRAM clock pins span
        4.19 to 5.41 ns: skew 1.093 ns against 0.6 ns, insertion 5.41 ns
        against 5.1 ns, block-wide skew 1.226 ns against 0.8 ns (run 44,
        ``make clock-trees``). The latest are ``u_ve_store``'s SRAM clock
-       pins and queue entries behind their gates, the earliest ungated
-       registers of ``u_xtalk_cancel``. The fast corner meets (0.419 ns).
+       pins and queue entries behind their gates, the earliest registers
+       of ``u_xtalk_cancel`` behind its own gate. The fast corner meets
+       (0.419 ns).
        Sign-off's clock check, which judges port registers, passes.
      - serious
      - Open. The partition's tree is to be built again with its gated

@@ -84,8 +84,12 @@ The own checks on run 44:
        the SRAM clock pins and queue entries of ``u_ve_store`` behind
        their clock gates (5.32 to 5.41 ns), then ``u_raw_history`` (to
        5.29 ns) and ``u_frame_unpack`` (to 5.17 ns); the earliest are
-       ungated registers of ``u_xtalk_cancel`` (4.32 ns). The partition's
-       tree does not balance its gated branches against its ungated ones.
+       registers of ``u_xtalk_cancel`` behind its own gate (4.32 ns). The
+       partition's tree leaves the latencies of its gated branches
+       unbalanced: on run 43's placed partition its tree step spans 3.01
+       to 3.87 ns from the partition's clock pin on placement estimates,
+       and the same with ``-balance_levels`` (a trial in a scratch build,
+       whose database came out identical).
    * - ``make gray-table``
      - PASS: partition and flat, both corners (``runs/gray_table.rst``)
    * - ``make utilization``

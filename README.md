@@ -35,9 +35,9 @@ Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks). Its top's ECO
 route stalled (review case I29); run 44 built the top's ECO step again in
 the same build, with its setup swaps aimed at 0.15 ns instead of 0.5 ns,
 and gave SIGNOFF PASS at `atrato_bf` (30 checks). Two own checks miss on
-this design: the core clock tree at the slow corner, where each
-partition's gated branches arrive up to 1.093 ns after its ungated
-registers (review case I30), and the partition's utilization, 55.6%
+this design: the core clock tree at the slow corner, where the latencies
+of each partition's gated clock branches differ by up to 1.093 ns (review
+case I30), and the partition's utilization, 55.6%
 against 53% (review case I31); both need a new layout of the partition.
 Release 1.2 is not made: no `make signoff` from an empty `build/` and no
 `signoff run --release` has been run on this design. Unless a row names
