@@ -500,8 +500,26 @@ def build_cases(channels, seed):
         (3008, 0x00C, 1),
         (3014, 0x122, (fans_for(channels)[0][4] - 7 * 256) & 0xFFFF),
     ]
-    cases['gain_ramp'] = plain('gain_ramp', 12000, 68, [12002] * 4, registers=gain_registers,
+
+    # From 3017 the gain is 0xFFFF and OUT_SHIFT 15. Every element except the two above holds 23170 in I
+    # and Q over the taps of 3018, which lifts the Q sums of a few beams of 3017 to 3019 past 2^21, so
+    # their products reach 2^37 and the top bits of the gain's carry-save rows take part.
+    gain_events += [
+        (3016, 0x008, 0xFFFF),
+        (3016, 0x009, 0),
+        (3016, 0x00A, 0xFFFF),
+        (3016, 0x00B, 15),
+        (3016, model.PING_ADDRESS, 0),
+    ]
+    high_taps = (4 * 3018 - 60, 4 * 3018 + 3)
+    pinned.append((0, tuple(e for e in range(16) if e not in (2, 13)), *high_taps, (23170, 23170)))
+    pinned += [(lane, tuple(range(16)), *high_taps, (23170, 23170)) for lane in (1, 2, 3)]
+    cases['gain_ramp'] = plain('gain_ramp', 12000, 80, [12002] * 4, registers=gain_registers,
                                events=gain_events, amplitude=2600.0, pinned=pinned)
+    high_products = [model.combine([output.partials[p][b][0] for p in range(model.PARTITIONS)],
+                                   output.participating)[1] * 0xFFFF
+                     for output in simulate(cases['gain_ramp'], channels)[0].outputs[16:] for b in range(model.BEAMS)]
+    assert sum(product >= 1 << 37 for product in high_products) >= 3, 'gain_ramp: too few Q products reach 2^37'
     cases.update(commit_cases(plain, codes, out_shift))
 
     # Frame 13013 of lane 1 names 13005 in its low index byte and fails its check byte. Sample 13005 was
