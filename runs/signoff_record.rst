@@ -105,6 +105,13 @@ The own checks on run 44:
    * - ``make cell-classes``
      - PASS at both levels (``runs/size.rst``)
 
+After the sign-off runs, ``gain_ramp`` was made to drive the gain's
+products past 2^37 (commit ``7b7584f``), which catches the top's mutant 29
+(bit 39 of the rounding sum stuck at 1). ``signoff run --only
+mutants`` then gave 27 of 30 and 16 of 20 at the top (26 of 30 in run 44's
+sign-off) and 27 of 30 and 16 of 20 at the partition, and ``signoff run
+--only bench,gatesim`` passed at both levels on run 44's netlists.
+
 Run 43
 ------
 

@@ -49,7 +49,7 @@ another run, the figures below come from run 43 (partition) and run 44
 | bench on the RTL | all pass | all 21 runs pass: the twelve of sign-off's bench and nine directed runs for review cases D1 to D5, each failing on the RTL of commit `e5dce12`; 40 to 52 s for all 21 with four build threads | `make bench` (in `make ci`); sign-off's bench takes the first twelve |
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 with the stronger `gain_ramp` (`signoff run --only mutants`); run 44's sign-off, before it: 26 of 30 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off |
 | coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.0% | both sign-offs |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
@@ -95,10 +95,13 @@ estimate with the partitions split into their pins is in
 `doc/integration.rst` (Power). No ECO script or metal patch lies outside
 the flow: the ECO steps are stages of `make signoff`. `make cell-classes`
 counts each placed cell of both levels in a class; the block places
-4 x 63,871 + 25,456 = 280,940 cells (`runs/size.rst`). The top's
-mutants leave four survivors of 30 and four of 20 control mutants, among
-them `cfg_commit_any_q` never reset and a stuck bit of the new
-`request_wait` counter; no test was added for them yet.
+4 x 63,871 + 25,456 = 280,940 cells (`runs/size.rst`). `gain_ramp`
+now drives the gain's products past 2^37, which catches a stuck bit of
+its rounding that every run missed before. The other surviving mutants,
+3 of 30 and 4 of 20 at each level, have no test: `tests/cases/README.rst`
+(Mutants without a test) gives for each the reason why no check at the
+block's ports can see it, from reasoning and simulation, not from a
+proof.
 
 ## Release
 
