@@ -69,7 +69,7 @@ $(1)_TREE_SDC = $(FLOW_DIR)/common/tree.sdc
 
 cts-$(1): place-$(1)
 	$(STAGE) $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/placed.odb $$($(1)_CONFIG) $$($(1)_BACKEND) $(FLOW_DIR)/common/cts.mk $$($(1)_SDC_INPUTS) \
-	  $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/clock_repair.tcl $(FLOW_DIR)/common/scan_finish.tcl $$($(1)_TREE_SDC) $$($(1)_CTS_TCL) $$($(1)_VIEWS) -- \
+	  $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/common/clock_balance.tcl $(FLOW_DIR)/common/clock_repair.tcl $(FLOW_DIR)/common/scan_finish.tcl $$($(1)_TREE_SDC) $$($(1)_CTS_TCL) $$($(1)_VIEWS) -- \
 	  bash -c 'set -e; \
 	    cp $$($(1)_BUILD)/placed.odb $$($(1)_RESULTS)/3_place.odb; \
 	    cp $$($(1)_SDC) $$($(1)_RESULTS)/3_place.sdc; \

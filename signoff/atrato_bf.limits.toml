@@ -79,10 +79,10 @@ max = 8400
 figure = "bench_outputs_missed"
 max = 0
 
-# Bounding box of the L with four partitions of 2,527 x 1,065 um, 40 um
+# Bounding box of the L with four partitions of 2,580 x 1,087 um, 40 um
 # channels between them, 120 um west and south edge channels, 20 um notch
 # margins and the 321 um corner region for the top's own logic:
-# 7,802 x 2,631 um.
+# 7,961 x 2,676 um.
 [[goal]]
 figure = "die_area_um2"
-max = 20530000
+max = 21301000

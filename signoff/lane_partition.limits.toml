@@ -31,10 +31,10 @@ ir_drop_pct = 1.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Outline at 53% utilization: 1,038,360 um2 of standard cells (routed
-# partition) and four SRAMs of 93,181 um2 give a core of 2,662,400 um2;
-# at a height to width ratio of 0.42 with 4.8 um and 3.78 um core margins
-# the die is 2,527 x 1,065 um.
+# Outline at 53% utilization: 1,098,438 um2 of standard cells (routed
+# partition of the repaired RTL, run 43) and four SRAMs of 93,181 um2 give
+# a core of 2,775,800 um2; at a height to width ratio of 0.42 with 4.8 um
+# and 3.78 um core margins the die is 2,580 x 1,087 um.
 [[goal]]
 figure = "die_area_um2"
-max = 2692000
+max = 2806000

@@ -1,9 +1,11 @@
 # clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
-# stay at 8 sinks and the root is buffered every 100 um.
+# stay at 8 sinks. The trunks are buffered every 300 um: on the placed
+# partition a buffer every 100 um put the latest clock pin 3.87 ns behind
+# the partition's pin, every 300 um 3.31 ns (slow corner, estimates).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 45
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 # Left to choose, the tree builder used sg13g2_buf_16 everywhere, and its
 # internal power was two thirds of the partition's clock power. A leaf
 # drives at most 8 clock pins, which sg13g2_buf_8 does within the slew

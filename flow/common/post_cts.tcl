@@ -16,6 +16,17 @@ if {[info exists ::env(CLOCK_SINK_SLEW)]} {
 global_connect
 estimate_parasitics -placement
 
+# the partition's gated branches are balanced against each other
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
+  source $::env(COMMON_DIR)/clock_balance.tcl
+  ::clock_balance::run $::env(CLOCK_BALANCE_NET) $::env(CLOCK_BALANCE_WINDOW)
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  ::clock_balance::walk [[ord::get_db_block] findNet $::env(CLOCK_BALANCE_NET)]
+  ::clock_balance::summary "legalized"
+}
+
 repair_timing_helper
 repair_clock_nets
 detailed_placement

@@ -35,8 +35,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7440
 # floorplan
 export CORE_UTILIZATION_TARGET = 0.53
 # Placement buffers, the clock tree and hold repair add to the synthesized
-# cell area and its scan twins before sign-off measures utilization.
-export REPAIR_GROWTH = 1.20
+# cell area and its scan twins before sign-off measures utilization. The
+# routed partition of run 43 held 1,098,438 um2 of cells against 857,718
+# um2 synthesized with scan twins, a growth of 1.281; 1.275 keeps the die
+# within the specification's goal of 2,806,000 um2 after rounding to rows.
+export REPAIR_GROWTH = 1.275
 export CORE_ASPECT = 0.42
 export SRAM_GAP = 9.6
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
@@ -61,3 +64,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_chains.tcl
+
+# The tree step leaves the gated branches of the core clock unbalanced;
+# flow/common/clock_balance.tcl balances every core clock pin within this
+# window after it (slow corner, placement estimates).
+export CLOCK_BALANCE_NET = clk_core
+export CLOCK_BALANCE_WINDOW = 0.25
