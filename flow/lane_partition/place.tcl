@@ -29,3 +29,14 @@ if {!$members} {
   error "no lane logic found for the lane corner"
 }
 puts "lane corner: $members cells"
+
+# The core-side pins of the west and south edges meet at the south-west
+# corner, where the port registers and the hold repair's delay cells of the
+# ports gather. After run 45's tree step the corner's 60 x 60 um held cells
+# at 82% of its area, and the incremental global route that follows the
+# hold repair overflowed by one or two tracks in 13 gcells there (x 0 to 43
+# um, y 21 to 50 um). No cell is placed within 40 x 47 um of the corner, so
+# the pins' escapes keep their tracks.
+set corner_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + [ord::microns_to_dbu 40.0]}] [expr {[$core yMin] + [ord::microns_to_dbu 47.0]}]]
+puts "pin corner: placement blockage [ord::dbu_to_microns [[$corner_blockage getBBox] getDX]] x [ord::dbu_to_microns [[$corner_blockage getBBox] getDY]] um"
