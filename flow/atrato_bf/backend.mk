@@ -3,6 +3,11 @@ include $(foreach step,$(BACKEND_STEPS),$(COMMON_DIR)/$(step).mk)
 
 # routing: diodes where nets cross a partition's edge
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
+# With run 45's larger partitions the global route ended its 30 extra
+# iterations at an overflow of 1 that moved along the west mouth of the
+# channel between u_lane1 and u_lane0 (x 115 to 122 um) from iteration 15
+# on; the router gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # repair: chains of setup buffers taken out after each repair
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
