@@ -311,15 +311,18 @@ The core-side pins wrap the south-west corner, beside the partition's
 holding registers: the 111 outputs (``part_``, ``stat_`` and the core scan
 outputs) on the west edge at its south end, the 112 inputs on the south edge
 at its west end. The core is sized from the synthesized cell
-area without ABC's buffers (721,436 um2 at one channel), the growth of the
-scan flops over plain flops (109,027 um2) and 20% for repair and the clock
-tree, with the four SRAMs (4 x 93,181 um2) at 53% utilization:
+area without ABC's buffers together with the growth of the scan flops over
+plain flops (857,718 um2 at one channel), 27.5% for repair, the clock tree
+and its balancing, and the four SRAMs (4 x 93,181 um2) at 53% utilization:
 
-``(1.20 x (721,436 + 109,027) + 4 x 93,181) / 0.53 = 2.58 mm2``
+``(1.275 x 857,718 + 4 x 93,181) / 0.53 = 2.77 mm2``
 
-At the plan's height-to-width ratio of 0.42 this gives a core of
-2,480.64 x 1,043.28 um. The plan's first estimate of 1.37 mm2 assumed
-350,000 um2 of cells, about 2.6 times too few (see the run record on size).
+The growth is read from the routed partition of run 43, whose 1,098,438 um2
+of cells are 28.1% above its synthesized area; 1.275 keeps the die within
+the specification's goal after the core is rounded to whole rows. At the
+plan's height-to-width ratio of 0.42 this gives a core of 2,566.56 x
+1,081.08 um. The plan's first estimate of 1.37 mm2 assumed 350,000 um2 of
+cells, about 2.6 times too few (see the run record on size).
 
 Top. The partitions are separated by 40 um channels, in which no bus runs
 lengthwise. The west and south edges keep 120 um channels for the arm-end
@@ -336,23 +339,23 @@ vertical tracks after the router's layer adjustments and overflowed there
 (case I9 of the review). At 120 um it holds about 437.
 
 The corner region under ``u_lane1`` is as wide as the arm and as tall as the
-top's logic needs at 40% utilization with the same 20% growth: 2,490 x 321 um
-for 318,943 um2. Its height, and not its cell area, is what binds. Every net
+top's logic needs at 40% utilization with 20% growth: 2,576.16 x 309.96 um
+for 319,013 um2. Its height, and not its cell area, is what binds. Every net
 between the region's west and east halves crosses its middle on Metal3 or
 Metal5, and at 50% utilization (261 um, with the south channel below it)
 about 1,490 nets met about 1,570 horizontal tracks there, so global routing
 overflowed (case I8). The top's own logic is kept in it. The bounding box is
-then 7,690.72 x 2,602.98 um (20,018,836 um2) and the notch 5,060.48 x
-1,412.14 um, 35.7% of the box (case R11 of the review: two identical,
+then 7,948.48 x 2,667.24 um (21,200,530 um2) and the notch 5,232.32 x
+1,438.60 um, 35.5% of the box (case R11 of the review: two identical,
 unrotated partitions per arm leave at least a third of the box to the
 notch).
 
 The outline is held to the specification's die-area goals. A partition's die
-is 2,490.24 x 1,050.84 um (2,616,843 um2) against at most 2,692,000 um2, the
-outline that 53% utilization gives for the routed partition's cells and its
-four SRAMs. The block's bounding box of 20,018,836 um2 stays under the
-20,530,000 um2 that four such partitions, the channels, the margins and a
-321 um corner region give.
+is 2,576.16 x 1,088.64 um (2,804,511 um2) against at most 2,806,000 um2, the
+outline that 53% utilization gives for the routed partition's 1,098,438 um2
+of cells and its four SRAMs. The block's bounding box of 21,200,530 um2
+stays under the 21,301,000 um2 that four such partitions, the channels, the
+margins and a 321 um corner region give.
 
 Lanes 0 and 1 enter on the west edge of the notch from north to south, and
 lanes 2 and 3 on its south edge from west to east. The beam stream,
@@ -388,6 +391,19 @@ estimated wires. Extracted, the other pins still arrive 0.25 to 0.45 ns after
 ``u_lane0``'s, and the block-wide skew is 0.889 ns (run 25). Every step after the
 tree reads the constraints again, so that the port budgets count from the
 tree's mean arrival.
+
+A partition's core clock drives 38 clock gates beside its free registers.
+The tree builder balances the gated branches by chains of delay buffers in
+front of each gate, but it estimates a gated branch's own latency short: at
+its step the core pins of run 43's partition spread over 0.86 ns from the
+partition's pin on placement estimates, 1.09 ns routed. The partition's
+trunks are buffered every 300 um, which brought the latest pin 0.5 ns
+earlier than a buffer every 100 um, and after the tree step
+``flow/common/clock_balance.tcl`` times every core clock pin at the slow
+corner and mends the tree in passes: a chain of the builder's delay buffers
+that leads only to pins later than the window loses buffers, and the
+highest node whose pins all lie below the window gets ``sg13g2_buf_2``
+delay buffers in front of it, until every pin lies in a window of 0.25 ns.
 
 Test
 ----

@@ -31,6 +31,7 @@ set classes {
   tie_cells          {^sg13g2_tie(hi|lo)$}       {}
   clock_buffers      {^sg13g2_(buf|inv)_}        {^(clkbuf_|delaybuf_|partition_clock_)}
   clock_loads        {^sg13g2_(buf|inv)_}        {^clkload[0-9]+$}
+  clock_balance      {^sg13g2_buf_}              {^clkbal_[0-9]+$}
   scan_enable_tree   {^sg13g2_buf_}              {^scan_enable_(root|tree(_[0-9]+)+)$}
   scan_port_buffers  {^sg13g2_buf_}              {^scan_(in|out)_?[0-9]*_buffer$}
   port_buffers       {^sg13g2_(buf_|dlygate)}    {^(input[0-9]+|output[0-9]+|.+_port_buffer|.+_pin_buffer|notch_buffer_.+)$}
@@ -51,6 +52,7 @@ set rows {
   hold_buffers       "hold buffers"
   clock_buffers      "clock tree buffers"
   clock_loads        "clock tree dummy loads"
+  clock_balance      "clock balancing buffers"
   clock_gates        "clock gates"
   scan_enable_tree   "scan-enable tree"
   scan_port_buffers  "scan port buffers"
