@@ -409,7 +409,16 @@ exclude the SRAM macros.
      - 0
      - clean (top)
      - block 97.54 mW in the workload; own checks: clock trees missed at the slow corner (partition skew 1.093 ns), partition utilization 55.6%
+   * - 45
+     - layout pass of both levels for review cases I30 and I31 (partition's core clock balanced after its tree step, die goals from the repaired cell area), from placement on, in the working build
+     - partition: SIGNOFF PASS; top: SIGNOFF PASS; every own check passes
+     - +0.209 (partition), +0.252 (top)
+     -
+     - +0.056 (partition), +0.141 (top, shift, fast)
+     - 0
+     - clean (both)
+     - partition 52.8% utilization, die 2,804,511 um2; block 94.04 mW in the workload; core clock 0.511 ns in each partition, 0.668 ns block-wide, insertion 4.738 ns at the slow corner
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 44), :doc:`gray_table` (run 44) and :doc:`views` (run 40).
+and 37 to 45), :doc:`gray_table` (run 45) and :doc:`views` (runs 40, 44 and 45).

@@ -1,6 +1,120 @@
 Sign-off record
 ===============
 
+Run 45
+------
+
+Run 45 is the layout pass for review cases I30 and I31: both levels built
+again from placement in the working ``build/`` at eight threads a stage,
+on the partition's die goal of at most 2,806,000 um2 and the block's of
+21,301,000 um2 from the specification's limits. The RTL is that of runs
+43 and 44, and synthesis of both levels was up to date. The partition ran
+on commit ``87bdb08`` from 01:00 UTC (placement 355 s, tree 178 s, global
+route 278 s, detailed route 1,206 s, ECO 890 s, final step 215 s); the top
+on commit ``9730e3d`` from 02:40 UTC (global route 204 s, detailed route
+1,649 s, ECO 1,085 s, final step 287 s). The partition's ``signoff run
+--record`` and then a plain ``signoff run`` passed while the top was
+built; the top's ``signoff run --record`` passed at 04:30 UTC, and the own
+checks ran on both levels' sign-off netlists and parasitics. No ``make
+signoff`` from an empty ``build/`` was run on this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS: 30 checks
+     - setup +0.209 ns, hold +0.056 ns (fast corner); 16.26 mW in the
+       workload; die 2,804,511 um2 (at most 2,806,000), 1,091,620 um2 of
+       cells; 47,027 synthesized cells, 44,006 logic cells, 63,777 placed;
+       core clock 2.57 ns mean arrival, 0.487 ns skew and 0.267 ns port
+       skew at the slow corner, 61 ps worst clock-pin slew; IR drop 0.040%
+       (VDD) and 0.046% (VSS); DRC, LVS, antennas, routing, equivalence,
+       gate-level bench, coverage (99.0% of lines, 97.6% of branches) and
+       mutants (27 of 30, 16 of 20) pass
+   * - ``atrato_bf``
+     - SIGNOFF PASS: 30 checks, with ``--record``
+     - setup +0.252 ns (func, slow), hold +0.141 ns (shift, fast); 94.04
+       mW in the workload; IR drop 0.549% (VDD) and 0.510% (VSS) with the
+       supply entering at the TopMetal2 strap ends; core clock 4.06 ns
+       mean arrival at the top's registers, port skew 0.185 ns at the slow
+       corner, 98 ps worst clock-pin slew; 17,017 synthesized cells, 15,926
+       logic cells, 24,985 placed; die 21,200,504 um2 (at most
+       21,301,000); DRC, LVS, antennas, routing (0 router violations),
+       equivalence, gate-level bench, 44 lane ports buffered, coverage
+       98.6% of lines and 97.2% of branches, mutants 27 of 30 and 16 of 20
+
+The partition's tree. The trunks are buffered every 300 um, and
+``flow/common/clock_balance.tcl`` runs after the tree step. On placement
+estimates at the slow corner the core clock pins spanned 2.464 to 3.255 ns
+from the partition's pin after the tree builder; seven passes of the
+balancing took 1 of the builder's delay buffers out and put 401
+``sg13g2_buf_2`` in, and after legalization the pins spanned 2.913 to
+3.211 ns (0.298 ns). After the stage's hold repair (3,267 hold buffers;
+run 43 at the same stage: 3,630) they spanned 2.918 to 3.203 ns in the
+first build of the stage. On the ECO's extraction the routed partition's
+core pins span 2.413 to 2.925 ns at the slow corner (0.512 ns; run 43:
+1.09 ns) and 1.040 to 1.242 ns at the fast corner (0.202 ns), with the
+derates of the constraints.
+
+Two fixes came out of the run, each rerun from the stage it changed:
+
+* The global route's incremental pass after its hold repair overflowed by
+  one or two tracks in 13 gcells at the partition's south-west corner,
+  where the west and south core-side pins meet; the port registers' hold
+  cells filled the corner's 60 x 60 um to 82% of its area. A region
+  adjustment of the global router's capacity there changed nothing (an
+  adjustment only takes capacity away). A placement blockage of 40 x
+  47 um at the corner (commit ``87bdb08``) keeps it for the pins'
+  escapes; the global route then passed with 404 hold buffers.
+* The top's global route ended its 30 extra iterations at an overflow of
+  1 that moved along the west mouth of the channel between ``u_lane1``
+  and ``u_lane0``; with 60 it ended at 0. The repair after it put two
+  long-wire buffers over a partition, more than 100 rows from any row, and
+  legalization stopped; the global-route step's legalization may now move
+  a cell half a partition (commit ``9730e3d``).
+
+The top's ECO step: the clock ECO took out or resized 11 partition clock
+buffers and routed 39 nets again (the pins arrived at 1.69 to 2.21 ns on
+the routed top's extraction before it, predicted within 1.815 to 1.831 ns
+after); the ECO proper took 14 repair buffers out, resized no cell (setup
++0.163 ns on the flow's scaled extraction, no endpoint under its aim of
+0.15 ns) and routed 28 nets again, to 0 violations.
+
+The own checks on run 45:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim-lane_partition``, ``make scan-sim-atrato_bf``
+     - PASS: 8,314 flops on 4 chains in the partition, 35,554 flops on
+       20 chains in the block
+   * - ``make flat-timing``
+     - PASS in both modes at both corners
+   * - ``make clock-trees``
+     - PASS. Slow corner: each partition's core pins 4.210 to 4.738 ns
+       from the block's port (skew 0.511 ns), the top's 4.070 to 4.370 ns,
+       block-wide 0.668 ns, insertion at most 4.738 ns; lane trees at most
+       0.630 ns, skew 0.105 ns. Fast corner: partitions 0.202 ns,
+       block-wide 0.287 ns
+   * - ``make gray-table``
+     - PASS at both corners: spread at most 0.114 ns, delay at most
+       0.540 ns at the slow corner
+   * - ``make utilization``
+     - PASS: partition 52.8% (band 51 to 55%), channels 40.00 um
+   * - ``make notch-check``
+     - PASS
+   * - ``make xcheck``
+     - PASS: 42,574 checks
+   * - ``make cell-classes``
+     - PASS after the clock balancing buffers were given a class (the
+       first run listed the partition's 401 ``clkbal_`` cells as matching
+       no class and failed)
+
 Run 44
 ------
 

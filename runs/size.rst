@@ -252,15 +252,14 @@ rules in the flow's check, and the ECO's antenna repair added 6 diodes.
 Every other class is unchanged. The block places 4 x 61,369 + 24,761 =
 270,237 cells in release 1.1.
 
-``make cell-classes`` on run 44's final databases (the partition is run
-43's, which run 44 reuses):
+``make cell-classes`` on run 45's final databases:
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - ``lane_partition``, run 44
-     - ``atrato_bf``, run 44
+     - ``lane_partition``, run 45
+     - ``atrato_bf``, run 45
    * - logic
      - 35,653
      - 13,628
@@ -268,20 +267,23 @@ Every other class is unchanged. The block places 4 x 61,369 + 24,761 =
      - 8,314
      - 2,298
    * - port buffers
-     - 226
+     - 225
      - 235
    * - repair buffers
-     - 4,489
-     - 4,973
+     - 4,475
+     - 4,650
    * - hold buffers
-     - 3,957
-     - 197
+     - 3,734
+     - 248
    * - clock tree buffers
-     - 2,330
-     - 494
+     - 2,037
+     - 462
    * - clock tree dummy loads
-     - 834
-     - 83
+     - 882
+     - 72
+   * - clock balancing buffers
+     - 401
+     - 0
    * - clock gates
      - 38
      - 0
@@ -290,18 +292,20 @@ Every other class is unchanged. The block places 4 x 61,369 + 24,761 =
      - 585
    * - scan port buffers
      - 8
-     - 6
+     - 8
    * - antenna diodes
-     - 49
-     - 1,202
+     - 37
+     - 1,044
    * - tie cells
      - 6,016
      - 1,755
    * - placed cells
-     - 63,871
-     - 25,456
+     - 63,777
+     - 24,985
 
-The block places 4 x 63,871 + 25,456 = 280,940 cells in run 44.
+The block places 4 x 63,777 + 24,985 = 280,093 cells in run 45. The clock balancing
+buffers are the ``sg13g2_buf_2`` that ``flow/common/clock_balance.tcl``
+puts in front of the early branches of the partition's core clock.
 
 A first removal on looser rules, tried on run 39's routed databases before
 run 40, let the driver's slew grow and counted 0.7 times its rise as extra

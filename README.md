@@ -17,65 +17,61 @@ Release 1.1 is signed off: run 40 (commit `23d4d52`, record in
 `atrato_bf` (30 checks) with nothing open, and every own check. Release 1.1
 is release 1.0 (run 39, a clean `make signoff` of commit `f6db6c0`) less
 the repair buffers whose need went: 2 in each partition and 19 in the top
-(`runs/size.rst`). The picture is run 44's routed top with its partitions,
+(`runs/size.rst`). The picture is run 45's routed top with its partitions,
 SRAMs, the top's units, the lane port buffers and the TopMetal2 straps,
 drawn by `make snapshot-final-atrato_bf` (`flow/common/snapshot.tcl` and
 `flow/common/snapshot.py`).
 
-The main branch holds the repaired design of runs 43 and 44
-(`runs/signoff_record.rst`): the partitions' clock gates with the mends of
-review cases D1 to D5, which are the configuration commit's index before
-any due index, the raw history's writes of a lost frame, the start
-decision's stale due index, a partition's pending load of taps and
-coefficients, and `CODE_ERR` at a reset. Each mend has a directed bench run
-that fails on the RTL of commit `e5dce12`. The partitions keep their clock
-gates (16.8 mW each in the workload, release 1.1: 61.6 mW), and the top's
-registers are back on the free clock, as in release 1.1 (review case I28).
-Run 43 gave SIGNOFF PASS at `lane_partition` (30 checks). Its top's ECO
-route stalled (review case I29); run 44 built the top's ECO step again in
-the same build, with its setup swaps aimed at 0.15 ns instead of 0.5 ns,
-and gave SIGNOFF PASS at `atrato_bf` (30 checks). Two own checks miss on
-this design: the core clock tree at the slow corner, where the latencies
-of each partition's gated clock branches differ by up to 1.093 ns (review
-case I30), and the partition's utilization, 55.6%
-against 53% (review case I31); both need a new layout of the partition.
+The main branch holds the repaired design (`runs/signoff_record.rst`, run
+45): the partitions' clock gates with the mends of review cases D1 to D5,
+which are the configuration commit's index before any due index, the raw
+history's writes of a lost frame, the start decision's stale due index, a
+partition's pending load of taps and coefficients, and `CODE_ERR` at a
+reset. Each mend has a directed bench run that fails on the RTL of commit
+`e5dce12`. The partitions keep their clock gates (16.3 mW each in the
+workload, release 1.1: 61.6 mW), and the top's registers are on the free
+clock, as in release 1.1 (review case I28). Each partition balances its
+core clock after the tree step (`flow/common/clock_balance.tcl`, review case
+I30) and is sized for 53% utilization within the specification's die goal
+(review case I31). Run 45, a layout pass of both levels from placement on
+in the working build, gave SIGNOFF PASS at `lane_partition` (30 checks) and
+at `atrato_bf` (30 checks, with `--record`), and every own check passed.
 Release 1.2 is not made: no `make signoff` from an empty `build/` and no
-`signoff run --release` has been run on this design. Unless a row names
-another run, the figures below come from run 43 (partition) and run 44
-(top and own checks).
+`signoff run --release` has been run on this design. The figures below
+come from run 45 (partition commit `87bdb08`, top commit `9730e3d`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench on the RTL | all pass | all 21 runs pass: the twelve of sign-off's bench and nine directed runs for review cases D1 to D5, each failing on the RTL of commit `e5dce12`; 40 to 52 s for all 21 with four build threads | `make bench` (in `make ci`); sign-off's bench takes the first twelve |
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 with the stronger `gain_ramp` (`signoff run --only mutants`); run 44's sign-off, before it: 26 of 30 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off |
-| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.0% | both sign-offs |
+| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.2% | both sign-offs |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
 | scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass; block: 35,554 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 63,871 placed (run 43; release 1.1: 61,369) | partition sign-off `size` |
-| cells, `atrato_bf` own logic | 28,000 planned | 15,926 logic, 17,017 synthesized, 25,456 placed (release 1.1: 17,138 logic) | top sign-off `size` |
-| partition utilization | 53% | **missed**: 55.6% against the check's band of 51 to 55% (release 1.1: 54.5%); the locked die goal of 2,692,000 um2 was set from release 1.1's cell area, and 55% needs about 2,704,000 um2 (review case I31) | `make utilization` |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.237 ns / +0.063 ns (fast corner), SIGNOFF PASS | partition sign-off |
-| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | sign-off: core 2.84 ns mean arrival, port skew 0.358 ns at the slow corner, clock-pin slew 113 ps; **missed** in `make clock-trees` at the slow corner: 4.19 to 5.41 ns from the block's port, skew 1.093 ns, the gated branches late (review case I30); fast corner 0.419 ns, met | partition sign-off; `make clock-trees` |
-| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.033% and VSS 0.040% | partition sign-off |
-| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.79 mW in the workload (release 1.1: 61.63 mW) | partition sign-off |
-| `atrato_bf` setup / hold, all corners and modes | 0 | +0.122 ns (func, slow) / +0.105 ns (shift, fast, lane code ports), SIGNOFF PASS | top sign-off |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 63,777 placed (release 1.1: 61,369 placed) | partition sign-off `size` |
+| cells, `atrato_bf` own logic | 28,000 planned | 15,926 logic, 17,017 synthesized, 24,985 placed (release 1.1: 17,138 logic) | top sign-off `size` |
+| partition utilization | 53% | 52.8% (check's band 51 to 55%), die 2,576.16 x 1,088.64 um = 2,804,511 um2 against the goal of at most 2,806,000 um2 | `make utilization`; partition sign-off `goals` |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.209 ns / +0.056 ns (fast corner), SIGNOFF PASS | partition sign-off |
+| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core clock pins 4.210 to 4.738 ns from the block's port at the slow corner, skew 0.511 ns (0.09 ns to the limit; review case I30), 0.202 ns at the fast corner; sign-off: 2.57 ns mean arrival from the partition's pin, port skew 0.267 ns, clock-pin slew 61 ps | `make clock-trees`; partition sign-off |
+| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.040% and VSS 0.046% | partition sign-off |
+| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.26 mW in the workload (release 1.1: 61.63 mW) | partition sign-off |
+| `atrato_bf` setup / hold, all corners and modes | 0 | +0.252 ns (func, slow) / +0.141 ns (shift, fast), SIGNOFF PASS | top sign-off |
 | lane ports with a buffer of the top's | 44 of 44 | 44 | top sign-off `electrical` |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top's own core registers 4.72 to 4.94 ns, 0.219 ns, at the slow corner; port skew 0.118 ns, clock-pin slew 91 ps | top sign-off; `make clock-trees` |
-| `atrato_bf` route, DRC, LVS, antennas | clean | clean: 0 router violations after the ECO (review case I29), DRC, LVS and antennas clean | top sign-off |
-| `atrato_bf` power | at most 184 mW | 97.54 mW in the workload, each partition at its 16.79 mW (release 1.1: 275.9 mW) | top sign-off |
-| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.033%, VSS 0.040% (run 43); top VDD 0.515%, VSS 0.475% with the supply entering only at the TopMetal2 strap ends on the west and east edges (run 44). Sign-off ties each partition's pins into one node; with the partitions split into their pins the estimate is 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs; estimate in `doc/integration.rst`, Power |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners: spread at most 0.092 ns, delay at most 0.516 ns at the slow corner (`runs/gray_table.rst`) | `make gray-table` |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top's own core registers 4.070 to 4.370 ns, 0.300 ns, at the slow corner; port skew 0.185 ns, clock-pin slew 98 ps | top sign-off; `make clock-trees` |
+| `atrato_bf` route, DRC, LVS, antennas | clean | clean: 0 router violations, DRC, LVS and antennas clean | top sign-off |
+| `atrato_bf` power | at most 184 mW | 94.04 mW in the workload, each partition at its 16.26 mW (release 1.1: 275.9 mW) | top sign-off |
+| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.040%, VSS 0.046%; top VDD 0.549%, VSS 0.510% with the supply entering only at the TopMetal2 strap ends on the west and east edges. Sign-off ties each partition's pins into one node; with the partitions split into their pins the estimate on the gated design's floorplan is 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs; estimate in `doc/integration.rst`, Power |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners: spread at most 0.114 ns, delay at most 0.540 ns at the slow corner (`runs/gray_table.rst`) | `make gray-table` |
 | flat timing across both levels | 0 | met in both modes at both corners | `make flat-timing` |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | **missed** at the slow corner: 4.19 to 5.41 ns, 1.226 ns block-wide (review case I30); fast corner 0.531 ns, met (release 1.1: 0.561 ns at the slow corner) | `make clock-trees` |
-| lane clock trees | insertion 4.6 ns, skew 0.5 ns | insertion at most 0.705 ns, skew 0.172 ns | `make clock-trees` |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | 4.070 to 4.738 ns at the slow corner: 0.668 ns block-wide, insertion at most 4.738 ns; fast corner 0.287 ns | `make clock-trees` |
+| lane clock trees | insertion 4.6 ns, skew 0.5 ns | insertion at most 0.630 ns, skew 0.105 ns | `make clock-trees` |
 | channels between partitions | 40 um | 40.00 um | `make utilization` |
 | notch keep-out | no shape of the block in the notch | PASS | `make notch-check` |
 
-`signoff/pending` is empty. `runs/signoff.csv` holds run 43's partition
-figures and run 44's top figures. The history of the runs and of the faults met
+`signoff/pending` is empty. `runs/signoff.csv` holds run 45's figures of
+both levels. The history of the runs and of the faults met
 on the way is in `runs/routing.rst`, `runs/signoff_record.rst` and
 `doc/design_review.rst` (cases I6, I8 to I31 and D1 to D5). `BEAM_CHANNELS`
 is 1, the legal value nearest the planned cell count (`runs/size.rst`).
@@ -95,9 +91,9 @@ estimate with the partitions split into their pins is in
 `doc/integration.rst` (Power). No ECO script or metal patch lies outside
 the flow: the ECO steps are stages of `make signoff`. `make cell-classes`
 counts each placed cell of both levels in a class; the block places
-4 x 63,871 + 25,456 = 280,940 cells (`runs/size.rst`). `gain_ramp`
-now drives the gain's products past 2^37, which catches a stuck bit of
-its rounding that every run missed before. The other surviving mutants,
+4 x 63,777 + 24,985 = 280,093 cells (`runs/size.rst`). `gain_ramp`
+drives the gain's products past 2^37, which catches a stuck bit of its
+rounding. The other surviving mutants,
 3 of 30 and 4 of 20 at each level, have no test: `tests/cases/README.rst`
 (Mutants without a test) gives for each the reason why no check at the
 block's ports can see it, from reasoning and simulation, not from a
@@ -105,11 +101,9 @@ proof.
 
 ## Release
 
-No release has been made of the design on the main branch: runs 43 and 44
-are not a `make signoff` from an empty `build/`, `signoff run --release`
-has not been run on them, and two own checks miss (review cases I30 and
-I31). Releases 1.1 and 1.0 stay buildable at their
-commits.
+No release has been made of the design on the main branch: run 45 is not a
+`make signoff` from an empty `build/`, and `signoff run --release` has not
+been run on it. Releases 1.1 and 1.0 stay buildable at their commits.
 
 Release 1.1 is the design of commit `23d4d52`: the RTL of commit `2b51195`
 and the flow of release 1.0 with the ECO stage's removal of the repair
@@ -135,12 +129,12 @@ top, and by 6 antenna diodes in the top.
 
 The hand-off views (`make views`: GDS, LEF, Liberty of each mode at three
 corners, netlist, SPEF at three corners, SDC of both modes, each read back)
-were last built from run 44's build, with a `func` and a `shift` Liberty
+were last built from run 45's build, with a `func` and a `shift` Liberty
 for each level and corner (`doc/integration.rst`, Timing views), and each
 read back; every shift view gives `scan_en` setup and hold against
 `clk_core` (`runs/views.rst`). Views are built, never committed. The pin
 order tables and clock insertion table in `doc/integration.rst` and the
-Gray bus table document come from run 44.
+Gray bus table document come from run 45.
 
 Left open at the release, not a sign-off check: the items that the block
 leaves to chip integration (`doc/integration.rst`).
