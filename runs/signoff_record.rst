@@ -14,7 +14,8 @@ route 278 s, detailed route 1,206 s, ECO 890 s, final step 215 s); the top
 on commit ``9730e3d`` from 02:40 UTC (global route 204 s, detailed route
 1,649 s, ECO 1,085 s, final step 287 s). The partition's ``signoff run
 --record`` and then a plain ``signoff run`` passed while the top was
-built; the top's ``signoff run --record`` passed at 04:30 UTC, and the own
+built; the top's ``signoff run --record`` passed at 04:30 UTC and a plain
+``signoff run`` of the top, with the record check, at 05:00 UTC. The own
 checks ran on both levels' sign-off netlists and parasitics. No ``make
 signoff`` from an empty ``build/`` was run on this design.
 
@@ -35,7 +36,8 @@ signoff`` from an empty ``build/`` was run on this design.
        gate-level bench, coverage (99.0% of lines, 97.6% of branches) and
        mutants (27 of 30, 16 of 20) pass
    * - ``atrato_bf``
-     - SIGNOFF PASS: 30 checks, with ``--record``
+     - SIGNOFF PASS: 31 checks (30 with ``--record``, then the plain
+       run with the record check)
      - setup +0.252 ns (func, slow), hold +0.141 ns (shift, fast); 94.04
        mW in the workload; IR drop 0.549% (VDD) and 0.510% (VSS) with the
        supply entering at the TopMetal2 strap ends; core clock 4.06 ns

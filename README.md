@@ -35,7 +35,7 @@ core clock after the tree step (`flow/common/clock_balance.tcl`, review case
 I30) and is sized for 53% utilization within the specification's die goal
 (review case I31). Run 45, a layout pass of both levels from placement on
 in the working build, gave SIGNOFF PASS at `lane_partition` (30 checks) and
-at `atrato_bf` (30 checks, with `--record`), and every own check passed.
+at `atrato_bf` (31 checks), and every own check passed.
 Release 1.2 is not made: no `make signoff` from an empty `build/` and no
 `signoff run --release` has been run on this design. The figures below
 come from run 45 (partition commit `87bdb08`, top commit `9730e3d`).
