@@ -44,7 +44,7 @@ early: place-lane_partition synth-atrato_bf
 	signoff run signoff/atrato_bf.toml --early build/atrato_bf/synth.v
 
 # CI stops the partition at placement, so the top reads estimated views
-ci: cases-check model-test bench xcheck signoff-ci
+ci: cases-check model-test bench xcheck signoff-ci layout-checks-selftest
 	$(MAKE) PARTITION_STAGE=placed place-lane_partition check-floorplan-lane_partition early
 
 # Both levels from the checkout to GDS, each level's whole sign-off, then
@@ -76,7 +76,8 @@ own-checks:
 	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef build/$$level/final_fast.spef; \
 	done
 	status=0; \
-	for check in scan-sim-lane_partition scan-sim-atrato_bf flat-timing clock-trees gray-table utilization notch-check xcheck; do \
+	for check in scan-sim-lane_partition scan-sim-atrato_bf flat-timing clock-trees gray-table utilization notch-check xcheck \
+	    antenna-strict-lane_partition antenna-strict-atrato_bf layout-drc-lane_partition layout-drc-atrato_bf; do \
 	  $(MAKE) $$check || status=1; \
 	done; exit $$status
 

@@ -139,6 +139,10 @@ lane_partition_ROWS = common/rows.tcl
 lane_partition_ECO_TCL = $(FLOW_DIR)/common/eco.tcl
 lane_partition_SNAPSHOT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 lane_partition_SLOW_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+lane_partition_GRT_TCL = $(FLOW_DIR)/lane_partition/pre_route.tcl
+# the partition leaves TopMetal2 and its fill to the top
+lane_partition_FINAL_EXTRA = $(FLOW_DIR)/lane_partition/pre_final_report.tcl
+lane_partition_FINAL_VARS = $(space)PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_DIR)/lane_partition/pre_final_report.tcl)
 $(eval $(call level_rules,lane_partition))
 
 # Abstract of the partition, one openroad session a corner. The routed

@@ -154,134 +154,140 @@ max = 184.0
 # and on the east edge of the horizontal arm. Each strap is a supply pin
 # over its whole length, so without these points the drop along the
 # straps would be left out. Write them again when the floorplan moves a
-# strap (the points below are from the floorplan of commit e5dce12).
+# strap (the points below are from the top's floorplan with the TopMetal2
+# straps at an offset of 19.8 um, run 46).
 [power]
 # written by flow/atrato_bf/power_sources.tcl
 sources.VDD = [
-  ["TopMetal2", 1.00, 48.78],
-  ["TopMetal2", 1.00, 108.78],
-  ["TopMetal2", 1.00, 168.78],
-  ["TopMetal2", 1.00, 228.78],
-  ["TopMetal2", 1.00, 288.78],
-  ["TopMetal2", 1.00, 348.78],
-  ["TopMetal2", 1.00, 408.78],
-  ["TopMetal2", 1.00, 468.78],
-  ["TopMetal2", 1.00, 528.78],
-  ["TopMetal2", 1.00, 588.78],
-  ["TopMetal2", 1.00, 648.78],
-  ["TopMetal2", 1.00, 708.78],
-  ["TopMetal2", 1.00, 768.78],
-  ["TopMetal2", 1.00, 828.78],
-  ["TopMetal2", 1.00, 888.78],
-  ["TopMetal2", 1.00, 948.78],
-  ["TopMetal2", 1.00, 1008.78],
-  ["TopMetal2", 1.00, 1068.78],
-  ["TopMetal2", 1.00, 1128.78],
-  ["TopMetal2", 1.00, 1188.78],
-  ["TopMetal2", 1.00, 1248.78],
-  ["TopMetal2", 1.00, 1308.78],
-  ["TopMetal2", 1.00, 1368.78],
-  ["TopMetal2", 1.00, 1428.78],
-  ["TopMetal2", 1.00, 1488.78],
-  ["TopMetal2", 1.00, 1548.78],
-  ["TopMetal2", 1.00, 1608.78],
-  ["TopMetal2", 1.00, 1668.78],
-  ["TopMetal2", 1.00, 1728.78],
-  ["TopMetal2", 1.00, 1788.78],
-  ["TopMetal2", 1.00, 1848.78],
-  ["TopMetal2", 1.00, 1908.78],
-  ["TopMetal2", 1.00, 1968.78],
-  ["TopMetal2", 1.00, 2028.78],
-  ["TopMetal2", 1.00, 2088.78],
-  ["TopMetal2", 1.00, 2148.78],
-  ["TopMetal2", 1.00, 2208.78],
-  ["TopMetal2", 1.00, 2268.78],
-  ["TopMetal2", 1.00, 2328.78],
-  ["TopMetal2", 1.00, 2388.78],
-  ["TopMetal2", 1.00, 2448.78],
-  ["TopMetal2", 1.00, 2508.78],
-  ["TopMetal2", 7593.24, 48.78],
-  ["TopMetal2", 7593.24, 108.78],
-  ["TopMetal2", 7593.24, 168.78],
-  ["TopMetal2", 7593.24, 228.78],
-  ["TopMetal2", 7593.24, 288.78],
-  ["TopMetal2", 7593.24, 348.78],
-  ["TopMetal2", 7593.24, 408.78],
-  ["TopMetal2", 7593.24, 468.78],
-  ["TopMetal2", 7593.24, 528.78],
-  ["TopMetal2", 7593.24, 588.78],
-  ["TopMetal2", 7593.24, 648.78],
-  ["TopMetal2", 7593.24, 708.78],
-  ["TopMetal2", 7593.24, 768.78],
-  ["TopMetal2", 7593.24, 828.78],
-  ["TopMetal2", 7593.24, 888.78],
-  ["TopMetal2", 7593.24, 948.78],
-  ["TopMetal2", 7593.24, 1008.78],
-  ["TopMetal2", 7593.24, 1068.78],
-  ["TopMetal2", 7593.24, 1128.78],
+  ["TopMetal2", 1.00, 53.58],
+  ["TopMetal2", 1.00, 113.58],
+  ["TopMetal2", 1.00, 173.58],
+  ["TopMetal2", 1.00, 233.58],
+  ["TopMetal2", 1.00, 293.58],
+  ["TopMetal2", 1.00, 353.58],
+  ["TopMetal2", 1.00, 413.58],
+  ["TopMetal2", 1.00, 473.58],
+  ["TopMetal2", 1.00, 533.58],
+  ["TopMetal2", 1.00, 593.58],
+  ["TopMetal2", 1.00, 653.58],
+  ["TopMetal2", 1.00, 713.58],
+  ["TopMetal2", 1.00, 773.58],
+  ["TopMetal2", 1.00, 833.58],
+  ["TopMetal2", 1.00, 893.58],
+  ["TopMetal2", 1.00, 953.58],
+  ["TopMetal2", 1.00, 1013.58],
+  ["TopMetal2", 1.00, 1073.58],
+  ["TopMetal2", 1.00, 1133.58],
+  ["TopMetal2", 1.00, 1193.58],
+  ["TopMetal2", 1.00, 1253.58],
+  ["TopMetal2", 1.00, 1313.58],
+  ["TopMetal2", 1.00, 1373.58],
+  ["TopMetal2", 1.00, 1433.58],
+  ["TopMetal2", 1.00, 1493.58],
+  ["TopMetal2", 1.00, 1553.58],
+  ["TopMetal2", 1.00, 1613.58],
+  ["TopMetal2", 1.00, 1673.58],
+  ["TopMetal2", 1.00, 1733.58],
+  ["TopMetal2", 1.00, 1793.58],
+  ["TopMetal2", 1.00, 1853.58],
+  ["TopMetal2", 1.00, 1913.58],
+  ["TopMetal2", 1.00, 1973.58],
+  ["TopMetal2", 1.00, 2033.58],
+  ["TopMetal2", 1.00, 2093.58],
+  ["TopMetal2", 1.00, 2153.58],
+  ["TopMetal2", 1.00, 2213.58],
+  ["TopMetal2", 1.00, 2273.58],
+  ["TopMetal2", 1.00, 2333.58],
+  ["TopMetal2", 1.00, 2393.58],
+  ["TopMetal2", 1.00, 2453.58],
+  ["TopMetal2", 1.00, 2513.58],
+  ["TopMetal2", 1.00, 2573.58],
+  ["TopMetal2", 1.00, 2633.58],
+  ["TopMetal2", 7947.48, 53.58],
+  ["TopMetal2", 7947.48, 113.58],
+  ["TopMetal2", 7947.48, 173.58],
+  ["TopMetal2", 7947.48, 233.58],
+  ["TopMetal2", 7947.48, 293.58],
+  ["TopMetal2", 7947.48, 353.58],
+  ["TopMetal2", 7947.48, 413.58],
+  ["TopMetal2", 7947.48, 473.58],
+  ["TopMetal2", 7947.48, 533.58],
+  ["TopMetal2", 7947.48, 593.58],
+  ["TopMetal2", 7947.48, 653.58],
+  ["TopMetal2", 7947.48, 713.58],
+  ["TopMetal2", 7947.48, 773.58],
+  ["TopMetal2", 7947.48, 833.58],
+  ["TopMetal2", 7947.48, 893.58],
+  ["TopMetal2", 7947.48, 953.58],
+  ["TopMetal2", 7947.48, 1013.58],
+  ["TopMetal2", 7947.48, 1073.58],
+  ["TopMetal2", 7947.48, 1133.58],
+  ["TopMetal2", 7947.48, 1193.58],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.00, 18.78],
-  ["TopMetal2", 1.00, 78.78],
-  ["TopMetal2", 1.00, 138.78],
-  ["TopMetal2", 1.00, 198.78],
-  ["TopMetal2", 1.00, 258.78],
-  ["TopMetal2", 1.00, 318.78],
-  ["TopMetal2", 1.00, 378.78],
-  ["TopMetal2", 1.00, 438.78],
-  ["TopMetal2", 1.00, 498.78],
-  ["TopMetal2", 1.00, 558.78],
-  ["TopMetal2", 1.00, 618.78],
-  ["TopMetal2", 1.00, 678.78],
-  ["TopMetal2", 1.00, 738.78],
-  ["TopMetal2", 1.00, 798.78],
-  ["TopMetal2", 1.00, 858.78],
-  ["TopMetal2", 1.00, 918.78],
-  ["TopMetal2", 1.00, 978.78],
-  ["TopMetal2", 1.00, 1038.78],
-  ["TopMetal2", 1.00, 1098.78],
-  ["TopMetal2", 1.00, 1158.78],
-  ["TopMetal2", 1.00, 1218.78],
-  ["TopMetal2", 1.00, 1278.78],
-  ["TopMetal2", 1.00, 1338.78],
-  ["TopMetal2", 1.00, 1398.78],
-  ["TopMetal2", 1.00, 1458.78],
-  ["TopMetal2", 1.00, 1518.78],
-  ["TopMetal2", 1.00, 1578.78],
-  ["TopMetal2", 1.00, 1638.78],
-  ["TopMetal2", 1.00, 1698.78],
-  ["TopMetal2", 1.00, 1758.78],
-  ["TopMetal2", 1.00, 1818.78],
-  ["TopMetal2", 1.00, 1878.78],
-  ["TopMetal2", 1.00, 1938.78],
-  ["TopMetal2", 1.00, 1998.78],
-  ["TopMetal2", 1.00, 2058.78],
-  ["TopMetal2", 1.00, 2118.78],
-  ["TopMetal2", 1.00, 2178.78],
-  ["TopMetal2", 1.00, 2238.78],
-  ["TopMetal2", 1.00, 2298.78],
-  ["TopMetal2", 1.00, 2358.78],
-  ["TopMetal2", 1.00, 2418.78],
-  ["TopMetal2", 1.00, 2478.78],
-  ["TopMetal2", 1.00, 2538.78],
-  ["TopMetal2", 7593.24, 18.78],
-  ["TopMetal2", 7593.24, 78.78],
-  ["TopMetal2", 7593.24, 138.78],
-  ["TopMetal2", 7593.24, 198.78],
-  ["TopMetal2", 7593.24, 258.78],
-  ["TopMetal2", 7593.24, 318.78],
-  ["TopMetal2", 7593.24, 378.78],
-  ["TopMetal2", 7593.24, 438.78],
-  ["TopMetal2", 7593.24, 498.78],
-  ["TopMetal2", 7593.24, 558.78],
-  ["TopMetal2", 7593.24, 618.78],
-  ["TopMetal2", 7593.24, 678.78],
-  ["TopMetal2", 7593.24, 738.78],
-  ["TopMetal2", 7593.24, 798.78],
-  ["TopMetal2", 7593.24, 858.78],
-  ["TopMetal2", 7593.24, 918.78],
-  ["TopMetal2", 7593.24, 978.78],
-  ["TopMetal2", 7593.24, 1038.78],
-  ["TopMetal2", 7593.24, 1098.78],
-  ["TopMetal2", 7593.24, 1158.78],
+  ["TopMetal2", 1.00, 23.58],
+  ["TopMetal2", 1.00, 83.58],
+  ["TopMetal2", 1.00, 143.58],
+  ["TopMetal2", 1.00, 203.58],
+  ["TopMetal2", 1.00, 263.58],
+  ["TopMetal2", 1.00, 323.58],
+  ["TopMetal2", 1.00, 383.58],
+  ["TopMetal2", 1.00, 443.58],
+  ["TopMetal2", 1.00, 503.58],
+  ["TopMetal2", 1.00, 563.58],
+  ["TopMetal2", 1.00, 623.58],
+  ["TopMetal2", 1.00, 683.58],
+  ["TopMetal2", 1.00, 743.58],
+  ["TopMetal2", 1.00, 803.58],
+  ["TopMetal2", 1.00, 863.58],
+  ["TopMetal2", 1.00, 923.58],
+  ["TopMetal2", 1.00, 983.58],
+  ["TopMetal2", 1.00, 1043.58],
+  ["TopMetal2", 1.00, 1103.58],
+  ["TopMetal2", 1.00, 1163.58],
+  ["TopMetal2", 1.00, 1223.58],
+  ["TopMetal2", 1.00, 1283.58],
+  ["TopMetal2", 1.00, 1343.58],
+  ["TopMetal2", 1.00, 1403.58],
+  ["TopMetal2", 1.00, 1463.58],
+  ["TopMetal2", 1.00, 1523.58],
+  ["TopMetal2", 1.00, 1583.58],
+  ["TopMetal2", 1.00, 1643.58],
+  ["TopMetal2", 1.00, 1703.58],
+  ["TopMetal2", 1.00, 1763.58],
+  ["TopMetal2", 1.00, 1823.58],
+  ["TopMetal2", 1.00, 1883.58],
+  ["TopMetal2", 1.00, 1943.58],
+  ["TopMetal2", 1.00, 2003.58],
+  ["TopMetal2", 1.00, 2063.58],
+  ["TopMetal2", 1.00, 2123.58],
+  ["TopMetal2", 1.00, 2183.58],
+  ["TopMetal2", 1.00, 2243.58],
+  ["TopMetal2", 1.00, 2303.58],
+  ["TopMetal2", 1.00, 2363.58],
+  ["TopMetal2", 1.00, 2423.58],
+  ["TopMetal2", 1.00, 2483.58],
+  ["TopMetal2", 1.00, 2543.58],
+  ["TopMetal2", 1.00, 2603.58],
+  ["TopMetal2", 7947.48, 23.58],
+  ["TopMetal2", 7947.48, 83.58],
+  ["TopMetal2", 7947.48, 143.58],
+  ["TopMetal2", 7947.48, 203.58],
+  ["TopMetal2", 7947.48, 263.58],
+  ["TopMetal2", 7947.48, 323.58],
+  ["TopMetal2", 7947.48, 383.58],
+  ["TopMetal2", 7947.48, 443.58],
+  ["TopMetal2", 7947.48, 503.58],
+  ["TopMetal2", 7947.48, 563.58],
+  ["TopMetal2", 7947.48, 623.58],
+  ["TopMetal2", 7947.48, 683.58],
+  ["TopMetal2", 7947.48, 743.58],
+  ["TopMetal2", 7947.48, 803.58],
+  ["TopMetal2", 7947.48, 863.58],
+  ["TopMetal2", 7947.48, 923.58],
+  ["TopMetal2", 7947.48, 983.58],
+  ["TopMetal2", 7947.48, 1043.58],
+  ["TopMetal2", 7947.48, 1103.58],
+  ["TopMetal2", 7947.48, 1163.58],
+  ["TopMetal2", 7947.48, 1223.58],
 ]

@@ -134,3 +134,56 @@ power-breakdown: $(TRACE_VCD)
 	[ $$status = 0 ] || exit 1; \
 	python3 $(REPORTS_DIR)/power_breakdown.py --vcd $(TRACE_VCD) --reports $(REPORT_OUT) \
 	  --liberty $(BREAKDOWN_CELLS) --run "$$BREAKDOWN_RUN" --output $(BREAKDOWN_DOC)
+
+# Layout checks on each level's GDS that sign-off's run leaves out: the
+# antenna ratios with the metal and gates inside macros and partitions
+# (antenna_strict.py, over half an hour at the top), and the kit's main
+# deck with its recommended rules and its maximal deck on the top metals
+# over the whole die and on windows around the given points (layout_drc.py).
+# The top's windows lie where its TopMetal2 fill and straps once broke the
+# kit's rules.
+LAYOUT_LEVELS = lane_partition atrato_bf
+LAYOUT_GDS = $(BUILD_DIR)/$*/final.gds
+LAYOUT_DRC_WINDOWS_lane_partition =
+LAYOUT_DRC_WINDOWS_atrato_bf = 134.8,446.71 1785.8,1476.71 4478.38,455.73 164.4,452.24 164.4,1981.03 \
+  2777.4,966.73 128.3,481.71 979.8,1961.03 1837.8,2529.03 155.8,1575.58 1390.18,1543.39
+
+.PHONY: antenna-strict layout-drc layout-checks-selftest
+
+antenna-strict: $(addprefix antenna-strict-,$(LAYOUT_LEVELS))
+layout-drc: $(addprefix layout-drc-,$(LAYOUT_LEVELS))
+
+antenna-strict-%:
+	@mkdir -p $(REPORT_OUT); status=0; log=$(REPORT_OUT)/antenna_strict_$*.log; \
+	ANTENNA_GDS=$(LAYOUT_GDS) ANTENNA_TOP=$* ANTENNA_OUT=$(REPORT_OUT)/antenna_strict_$* \
+	  REPORT_FILE=$(REPORT_OUT)/antenna_strict_$*.txt \
+	  python3 $(REPORTS_DIR)/antenna_strict.py > $$log 2>&1 || status=1; \
+	printf "%s: " $(LAYOUT_GDS); $(REPORT_RESULT); exit $$status
+
+layout-drc-%:
+	@mkdir -p $(REPORT_OUT); status=0; log=$(REPORT_OUT)/layout_drc_$*.log; \
+	DRC_GDS=$(LAYOUT_GDS) DRC_TOP=$* DRC_OUT=$(REPORT_OUT)/layout_drc_$* DRC_THREADS=$(REPORT_THREADS) \
+	  DRC_WINDOWS="$(LAYOUT_DRC_WINDOWS_$*)" REPORT_FILE=$(REPORT_OUT)/layout_drc_$*.txt \
+	  klayout -b -r $(REPORTS_DIR)/layout_drc.py > $$log 2>&1 || status=1; \
+	printf "%s: " $(LAYOUT_GDS); $(REPORT_RESULT); exit $$status
+
+# Each layout check must refuse a layout with the faults it looks for
+# (layout_faults.py draws them), and refuse to run on a missing file.
+layout-checks-selftest:
+	@out=$(REPORT_OUT)/layout_selftest; rm -rf $$out; mkdir -p $$out; status=0; \
+	klayout -b -r $(REPORTS_DIR)/layout_faults.py -rd out=$$out > $$out/faults.log 2>&1 || { cat $$out/faults.log; exit 1; }; \
+	expect() { code=$$1; pattern=$$2; name=$$3; shift 3; "$$@" > $$out/$$name.log 2>&1; rc=$$?; \
+	  if [ $$rc = $$code ] && grep -q -- "$$pattern" $$out/$$name.log; then echo "ok   $$name: exit $$rc, $$(grep -m1 -- "$$pattern" $$out/$$name.log)"; \
+	  else echo "FAIL $$name: exit $$rc, expected $$code with '$$pattern' ($$out/$$name.log)"; status=1; fi; }; \
+	expect 1 "250 on Metal1, against 200" antenna_ratio env ANTENNA_GDS=$$out/antenna_bad.gds ANTENNA_TOP=antenna_bad \
+	  ANTENNA_OUT=$$out/antenna python3 $(REPORTS_DIR)/antenna_strict.py; \
+	expect 2 "is missing" antenna_missing env ANTENNA_GDS=$$out/missing.gds ANTENNA_TOP=antenna_bad \
+	  ANTENNA_OUT=$$out/antenna_missing python3 $(REPORTS_DIR)/antenna_strict.py; \
+	expect 1 "top metals, main deck: TM2.bR 1" drc_topmetal env DRC_GDS=$$out/topmetal_bad.gds DRC_TOP=topmetal_bad \
+	  DRC_OUT=$$out/drc_topmetal klayout -b -r $(REPORTS_DIR)/layout_drc.py; \
+	for rule in main:TM2Fil.a1 main:TM2Fil.c maximal:TM2Fil.a; do \
+	  found="top metals, $${rule%%:*} deck: $${rule#*:} 1"; \
+	  expect 0 "$$found" drc_topmetal_$${rule#*:} grep "$$found" $$out/drc_topmetal.log; done; \
+	expect 2 "has no cell" drc_wrong_top env DRC_GDS=$$out/topmetal_bad.gds DRC_TOP=atrato_bf \
+	  DRC_OUT=$$out/drc_wrong_top klayout -b -r $(REPORTS_DIR)/layout_drc.py; \
+	exit $$status
