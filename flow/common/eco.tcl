@@ -205,7 +205,14 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental route has no congestion iterations of its own. In run 46
+# the partition's south-west pin corner, which its first global route
+# cleared only in its 42nd extra iteration, stopped the incremental route
+# of 1,638 nets and 160 hold buffers (GRT-0232), though the partition's
+# whole detailed route had just ended clean there. The incremental route
+# may end with overflow, and the detailed router decides: the stage stops
+# below if any violation is left.
+global_route -end_incremental -allow_congestion
 foreach net $::unbuffer_empty_nets {
   odb::dbNet_destroy $net
 }
@@ -215,13 +222,21 @@ detailed_route -droute_end_iter 64 -verbose 1 \
 # Nets that the ECO joined can be long enough to break the antenna rules,
 # so the routed ECO is repaired as the routing step repairs its own.
 set antenna_rounds 0
+# The repair's own incremental route may end with overflow as the ECO's
+# did; without -allow_congestion it left guides that the detailed router
+# refused (DRT-0352, run 46).
 while {$antenna_rounds < 5 && [check_antennas]} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
   incr antenna_rounds
 }
 puts "eco: $antenna_rounds antenna repair rounds"
+set routing_violations [detailed_route_num_drvs]
+puts "eco: $routing_violations routing violations left"
+if {$routing_violations != 0} {
+  error "eco: the detailed route left $routing_violations violations ($::env(REPORTS_DIR)/5_eco_drc.rpt)"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

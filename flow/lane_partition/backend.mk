@@ -8,3 +8,9 @@ export CLOCK_SINK_SLEW = 0.15
 # routing: antenna diodes at the SRAM inputs and at the gates of the
 # partition's inputs, ahead of the global route
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
+# With the diodes at the partition inputs' gates (about 110 of them in the
+# south-west pin corner, beside its placement blockage) the global route's
+# 30 extra iterations took the overflow from 39 to 2, still falling, with
+# every hot spot in the 72 x 57 um around the blockage; the router gets 60,
+# as the top's does.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose

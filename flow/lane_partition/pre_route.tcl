@@ -86,3 +86,24 @@ if {$count(sram) == 0 || $count(port) == 0} {
 global_connect
 detailed_placement
 check_placement -verbose
+
+# The diodes at the partition inputs' gates fill the south-west pin corner
+# further: the first global route needs about 40 of its 60 extra
+# iterations there, and the hold repair after it stopped with GRT-0232
+# when its own incremental route of 13 new hold buffers in the corner found
+# no room (a stop inside repair_timing, which a new route can't mend). At
+# this step timing is repaired for setup only. Hold was repaired with 0.15
+# ns to spare after the tree, the global route's estimates left at least
+# 0.078 ns of it, and the ECO repairs hold on the routed and extracted
+# partition, timed as sign-off times it, where the pin corner has the
+# router's whole capacity.
+if {[info commands ::repair_timing_both] eq ""} {
+  rename ::repair_timing ::repair_timing_both
+  proc ::repair_timing {args} {
+    if {[lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0} {
+      set args [linsert $args 0 -setup]
+      puts "pre_route: repair_timing at the global route repairs setup only"
+    }
+    return [::repair_timing_both {*}$args]
+  }
+}
