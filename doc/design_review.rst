@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was worked through a concrete
 case and the plan was changed as stated. A second reading of the plan found the
 cases S1 to S5, the passes through layout and sign-off found the
-cases I1 to I31, and directed cases on the RTL of the gated design found the
+cases I1 to I33, and directed cases on the RTL of the gated design found the
 cases D1 to D5. The last column names the bench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers the case. A case whose run is
 not yet passing is listed as open in the README status table.
@@ -527,6 +527,58 @@ not yet passing is listed as open in the README status table.
        1.281): a die of 2,576.16 x 1,088.64 um (2,804,511 um2), and its
        cells and macros cover 52.8% of the core (run 45).
      - run 45, ``make utilization``
+   * - I32
+     - Measured on the GDS with the metal and gates inside the SRAMs and
+       partitions, which the router's antenna check does not see, and with
+       a diode counted only from the metal that joins it to the gate, two
+       SRAM address nets of the partition (``u_ve_store/g_bank[0]``,
+       ``A_ADDR[7]`` and ``A_ADDR[6]``) read 248 and 236 on Metal3 against
+       200, and the top's net into ``u_lane3/scan_in[3]`` 239 on Metal2
+       (layout of commit ``bddc8dd``). An SRAM's own wire takes up to 41%
+       of the limit, and the top's diode beside a partition pin may join
+       the net only on a higher metal than the partition's gate. Sign-off's
+       antenna check passed.
+     - serious
+     - Ahead of the partition's global route
+       (``flow/lane_partition/pre_route.tcl``) a diode goes beside every
+       SRAM input, just outside the macro edge, and beside every gate that
+       a partition input drives: 1,128 and 126 diodes (run 46). The added
+       diodes fill the partition's south-west pin corner, where the hold
+       repair at the global route then stopped on its own incremental
+       route; that step now repairs setup only, and hold is repaired by
+       the ECO on the extracted partition. The ECO's own incremental route
+       may end with overflow for the detailed router to clear, and the
+       stage stops on any violation left (run 46: 160 hold buffers, 1,638
+       nets routed again, 0 violations). ``make antenna-strict-LEVEL``
+       runs the kit's antenna deck in a run-time copy that counts a diode
+       only from the metal that joins it, on each level's GDS.
+     - run 46, ``make antenna-strict-lane_partition`` (no gate over 200);
+       open at the top, whose check has not run on a top built with it
+   * - I33
+     - The kit's TopMetal2 fill and spacing rules, which sign-off's DRC
+       leaves out (extra and recommended rules), failed on the top's GDS
+       (commit ``bddc8dd``): TM2Fil.a, TM2Fil.a1 and TM2Fil.b where the
+       partition's own TopMetal2 fill lay under the top's, TM2Fil.c where
+       the partition's fill came within 3 um of the top's straps, and
+       TM2.bR at (1,390.18, 1,543.39) um, where in the 40 um channel between
+       ``u_lane1`` and ``u_lane0`` the grid builder had added a ``VSS``
+       strap 4.78 um from the channel's ``VDD`` strap over 2,648 um,
+       because only the ``VDD`` strap lay in the channel. That added strap
+       reached no block edge, so the chip could not feed it.
+     - moderate
+     - The partition routes no TopMetal2 and its final step removes its
+       TopMetal2 fill (``flow/lane_partition/pre_final_report.tcl``); the
+       top fills TopMetal2 over the partitions around its straps. The
+       top's TopMetal2 straps start at an offset of 19.8 um instead of
+       15.0, which puts a ``VSS`` and a ``VDD`` strap in the channel about
+       2 um from each partition (y 1,520.58 to 1,526.58 and 1,550.58 to
+       1,556.58 um), so no strap is added and every strap is fed at the
+       west edge. ``make layout-drc-LEVEL`` runs the kit's main deck with
+       its recommended rules and its maximal deck on the top metals of the
+       whole die, and at the top also on windows of all layers around the
+       places above.
+     - run 46, ``make layout-drc-lane_partition`` (no marker) and the top's
+       floorplan; open at the top, whose GDS has not been checked with it
    * - D1
      - A ``COMMIT`` before any due index had reached the top took mc from
        the sequencer's next output, which is 0 after ``rst_core_n``. With

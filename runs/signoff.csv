@@ -16,16 +16,16 @@ atrato_bf,timed_endpoints,13217
 atrato_bf,wire_length_um,3.00121e+06
 lane_partition,bench_beam_cycles,4374
 lane_partition,bench_outputs_missed,0
-lane_partition,cell_area_um2,1.09162e+06
+lane_partition,cell_area_um2,1.09343e+06
 lane_partition,core_area_um2,2.77466e+06
 lane_partition,die_area_um2,2.80451e+06
 lane_partition,excepted_endpoints,112
 lane_partition,exceptions,18
-lane_partition,hold_slack_ns,0.056286
+lane_partition,hold_slack_ns,0.047895
 lane_partition,max_delays_ns,5
 lane_partition,period_ns,7.44
-lane_partition,power_mw,16.2565
-lane_partition,setup_slack_ns,0.209363
+lane_partition,power_mw,16.236
+lane_partition,setup_slack_ns,0.192541
 lane_partition,synth_cells,47027
 lane_partition,timed_endpoints,45758
-lane_partition,wire_length_um,2.57222e+06
+lane_partition,wire_length_um,2.58227e+06

@@ -1,6 +1,89 @@
 Sign-off record
 ===============
 
+Run 46
+------
+
+Run 46 is the layout pass for review cases I32 and I33, in an empty
+``build/`` on a new build machine, at eight threads a stage. The partition
+was built from synthesis on; its stages from the tree step on ran more than
+once while the flow was mended, and the stages of record are those whose
+inputs are the files of commit ``16f151d`` (placement 543 s, tree 258 s,
+global route 830 s, detailed route with fill 3,430 s, ECO 1,698 s, final
+step 355 s). Its views were written, and ``signoff run`` and ``signoff run
+--record`` of the partition both passed. The top of the same commit was
+started after the partition's views; it had not reached its final step
+when this record was written, and it has no sign-off, own checks or layout
+checks in run 46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``lane_partition``
+     - SIGNOFF PASS: 30 checks (the plain run, whose record check compared
+       with run 45's figures); ``--record`` run: SIGNOFF PASS, 29 checks
+     - setup +0.193 ns (func, slow), hold +0.048 ns (fast corner); 16.24
+       mW in the workload; die 2,804,511 um2 (at most 2,806,000),
+       1,093,430 um2 of cells, utilization 52.8%; 47,027 synthesized
+       cells, 44,006 logic cells, 64,738 placed; core clock 2.55 ns mean
+       arrival, port skew at most 0.288 ns at the slow corner, 66 ps worst
+       clock-pin slew; IR drop at most 0.047%; DRC, LVS, antennas, routing
+       (0 router violations), equivalence, gate-level bench, coverage
+       (99.0% of lines, 97.6% of branches) and mutants (27 of 30, 16 of
+       20) pass
+
+The partition's new steps:
+
+* ``flow/lane_partition/pre_route.tcl`` put 1,128 diodes beside the SRAM
+  inputs and 126 beside the gates of the partition's inputs on the
+  tree-built partition; legalization moved a cell at most 84.2 um.
+* The global route ended its 30 extra iterations at an overflow of 2 (39
+  after 5 iterations), every hot spot within 72 x 57 um of the south-west
+  pin corner; with 60 iterations it reached 0 in the 42nd. The hold repair
+  after it then stopped with GRT-0232 inside ``repair_timing`` on its own
+  incremental route of 13 hold buffers in the corner; the step now
+  repairs setup only (151 endpoints, worst -0.636 ns on the global route's
+  estimates, repaired to +0.011 ns with 24 cells resized and 15 buffers).
+  The hold repair's table had started at -0.072 ns against its margin of
+  0.15 ns.
+* The ECO took 3 of 4,424 repair buffers out, buffered 76 SRAM outputs
+  and inserted 160 hold buffers; its incremental route of
+  1,638 nets stopped with GRT-0232 in the pin corner, and with the
+  overflow allowed the antenna repair's route left guides that the
+  detailed router refused (DRT-0352). With both routes allowed to end with
+  overflow, the detailed route reached 0 violations in its fourth pass,
+  one antenna repair round followed, and 0 violations were left. On the
+  ECO's extraction: setup +0.19 ns, hold +0.05 ns.
+* The final step removed 26,595 TopMetal2 fill shapes and kept 161,193 on
+  the other layers.
+
+Layout and own checks on run 46's partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make antenna-strict-lane_partition``
+     - PASS: no gate over its limit and no other marker (27 minutes)
+   * - ``make layout-drc-lane_partition``
+     - PASS: 0 markers of the main deck and 0 of the maximal deck on the
+       26,481 shapes of the top metals
+   * - ``make scan-sim-lane_partition``
+     - PASS: 8,314 flops on 4 chains
+   * - ``make layout-checks-selftest``
+     - PASS: each check fails on the drawn faults (a gate at a ratio of
+       250 on Metal1; TopMetal2 fill 4 um and 12 um wide and 2 um from a
+       strap; a 6 um strap 4 um from a line over 200 um) and cannot run on
+       a missing GDS or cell
+
+The checks that need the top (block scan shift, flat timing, clock trees,
+Gray table, utilization and channels, notch, cell classes, the top's
+layout checks) did not run in run 46.
+
 Run 45
 ------
 

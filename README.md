@@ -35,10 +35,20 @@ core clock after the tree step (`flow/common/clock_balance.tcl`, review case
 I30) and is sized for 53% utilization within the specification's die goal
 (review case I31). Run 45, a layout pass of both levels from placement on
 in the working build, gave SIGNOFF PASS at `lane_partition` (30 checks) and
-at `atrato_bf` (31 checks), and every own check passed.
+at `atrato_bf` (31 checks), and every own check passed, but its layout
+breaks rules of the kit that sign-off does not check (Known issues below,
+review cases I32 and I33). Run 46 built the partition again in an empty
+`build/`, each stage to the files of commit `16f151d`, with antenna diodes at its SRAM inputs and
+at the gates of its inputs and without TopMetal2 fill of its own: SIGNOFF
+PASS (30 checks), and the project's strict antenna count and top-metal
+rule check of its GDS pass. The top of run 46 was not finished in this
+pass: its floorplan was checked for the moved TopMetal2 straps, but it has
+no final layout, sign-off or layout checks yet.
 Release 1.2 is not made: no `make signoff` from an empty `build/` and no
-`signoff run --release` has been run on this design. The figures below
-come from run 45 (partition commit `87bdb08`, top commit `9730e3d`).
+`signoff run --release` has been run on this design. The partition's
+figures below come from run 46 (commit `16f151d`) where the row says so;
+the top's, and those that need both levels, from run 45 (partition commit
+`87bdb08`, top commit `9730e3d`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,17 +56,19 @@ come from run 45 (partition commit `87bdb08`, top commit `9730e3d`).
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
 | mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
-| mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off |
-| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.2% | both sign-offs |
+| mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off, run 46 |
+| coverage, lines and branches | 90% | partition 99.0% and 97.6% (run 46), top 98.6% and 97.2% (run 45) | both sign-offs |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
 | scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass; block: 35,554 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
-| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 63,777 placed (release 1.1: 61,369 placed) | partition sign-off `size` |
+| cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 64,738 placed with 1,254 antenna diodes (run 45: 63,777; release 1.1: 61,369) | partition sign-off `size`, run 46 |
 | cells, `atrato_bf` own logic | 28,000 planned | 15,926 logic, 17,017 synthesized, 24,985 placed (release 1.1: 17,138 logic) | top sign-off `size` |
-| partition utilization | 53% | 52.8% (check's band 51 to 55%), die 2,576.16 x 1,088.64 um = 2,804,511 um2 against the goal of at most 2,806,000 um2 | `make utilization`; partition sign-off `goals` |
-| `lane_partition` setup / hold, all corners and modes | 0 | +0.209 ns / +0.056 ns (fast corner), SIGNOFF PASS | partition sign-off |
-| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core clock pins 4.210 to 4.738 ns from the block's port at the slow corner, skew 0.511 ns (0.09 ns to the limit; review case I30), 0.202 ns at the fast corner; sign-off: 2.57 ns mean arrival from the partition's pin, port skew 0.267 ns, clock-pin slew 61 ps | `make clock-trees`; partition sign-off |
-| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.040% and VSS 0.046% | partition sign-off |
-| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.26 mW in the workload (release 1.1: 61.63 mW) | partition sign-off |
+| partition utilization | 53% | 52.8% (sign-off's figure in run 46; `make utilization` 52.8% in run 45, check's band 51 to 55%), die 2,576.16 x 1,088.64 um = 2,804,511 um2 against the goal of at most 2,806,000 um2 | partition sign-off `size` and `goals`, run 46; `make utilization`, run 45 |
+| `lane_partition` setup / hold, all corners and modes | 0 | +0.193 ns / +0.048 ns (fast corner), SIGNOFF PASS | partition sign-off, run 46 |
+| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | run 45: core clock pins 4.210 to 4.738 ns from the block's port at the slow corner, skew 0.511 ns (0.09 ns to the limit; review case I30), 0.202 ns at the fast corner; sign-off of run 46: 2.55 ns mean arrival from the partition's pin, port skew 0.288 ns, clock-pin slew 66 ps | `make clock-trees` (run 45); partition sign-off (run 46) |
+| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, at most 0.047% (run 45: VDD 0.040%, VSS 0.046%) | partition sign-off, run 46 |
+| `lane_partition` antennas with the SRAMs' metal, a diode counted only from the metal that joins it | at most 200 (up to 220 may stand) | no gate over 200 (run 45's layout: 248 and 236 on two SRAM address nets) | `make antenna-strict-lane_partition`, run 46 |
+| `lane_partition` top metals, the kit's main deck with recommended rules and its maximal deck | no marker | 0 and 0 markers on 26,481 shapes | `make layout-drc-lane_partition`, run 46 |
+| `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.24 mW in the workload (release 1.1: 61.63 mW) | partition sign-off, run 46 |
 | `atrato_bf` setup / hold, all corners and modes | 0 | +0.252 ns (func, slow) / +0.141 ns (shift, fast), SIGNOFF PASS | top sign-off |
 | lane ports with a buffer of the top's | 44 of 44 | 44 | top sign-off `electrical` |
 | top clock tree | insertion 5.1 ns, skew 0.6 ns | top's own core registers 4.070 to 4.370 ns, 0.300 ns, at the slow corner; port skew 0.185 ns, clock-pin slew 98 ps | top sign-off; `make clock-trees` |
@@ -70,8 +82,8 @@ come from run 45 (partition commit `87bdb08`, top commit `9730e3d`).
 | channels between partitions | 40 um | 40.00 um | `make utilization` |
 | notch keep-out | no shape of the block in the notch | PASS | `make notch-check` |
 
-`signoff/pending` is empty. `runs/signoff.csv` holds run 45's figures of
-both levels. The history of the runs and of the faults met
+`signoff/pending` is empty. `runs/signoff.csv` holds run 46's figures of
+the partition (written by `signoff run --record`) and run 45's of the top. The history of the runs and of the faults met
 on the way is in `runs/routing.rst`, `runs/signoff_record.rst` and
 `doc/design_review.rst` (cases I6, I8 to I31 and D1 to D5). `BEAM_CHANNELS`
 is 1, the legal value nearest the planned cell count (`runs/size.rst`).
@@ -98,6 +110,33 @@ rounding. The other surviving mutants,
 (Mutants without a test) gives for each the reason why no check at the
 block's ports can see it, from reasoning and simulation, not from a
 proof.
+
+## Known issues
+
+These break the kit's rules or the project's own limits where sign-off's
+run does not look (review cases I32 and I33). Each is measured on a GDS by
+the project's layout checks or by the kit's decks as the review cases say.
+
+- `atrato_bf:drc:rule/TM2.bR`: 1 of 'Min. space beside a line wider than
+  5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1390.18,
+  1543.39) in `atrato_bf`, in run 45's top (commit `bddc8dd`): a `VSS`
+  strap that the grid builder added 4.78 um from the `VDD` strap of the
+  channel between `u_lane1` and `u_lane0`. The straps now start at an
+  offset of 19.8 um, and the top's floorplan of run 46 holds a strap of
+  each net in the channel and no added strap, 24 um apart; no final GDS
+  of the top has been checked with it yet.
+- TopMetal2 fill of run 45's top: TM2Fil.a, TM2Fil.a1, TM2Fil.b and
+  TM2Fil.c, where the partition's own TopMetal2 fill lay under the top's
+  and near its straps. The partition of run 46 has no TopMetal2 fill
+  (26,595 shapes removed) and its top metals pass `make
+  layout-drc-lane_partition`; the top's GDS has not been checked with it.
+- Antennas of run 45's top: the net into `u_lane3/scan_in[3]`, 239 on
+  Metal2 against 200. Run 46's partition puts a diode beside each gate
+  that a partition input drives, but `make antenna-strict-atrato_bf` has
+  not run on a top built with it.
+- Antennas of run 45's partition, `u_ve_store/g_bank[0]` `A_ADDR[7]` and
+  `A_ADDR[6]` (248 and 236 on Metal3): none over 200 in run 46's partition
+  (`make antenna-strict-lane_partition`).
 
 ## Release
 
@@ -148,7 +187,7 @@ as well; it is the project's sign-off and is not part of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, generated cases, the 21 bench runs, four-state check, `signoff` lock, design, bench, mutants and coverage at both levels, the flow through placement of `lane_partition`, `signoff --early` on every level and the floorplan check |
+| `make ci` | the test command: model checks, generated cases, the 21 bench runs, four-state check, `signoff` lock, design, bench, mutants and coverage at both levels, the flow through placement of `lane_partition`, `signoff --early` on every level, the floorplan check and the layout checks' self-test |
 | `make bench` | the 21 bench runs on the RTL (sign-off's bench takes the first twelve) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-lane_partition`, `make place-atrato_bf` | synthesis, floorplan and placement of a level |
@@ -164,6 +203,9 @@ as well; it is the project's sign-off and is not part of this repository.
 | `make power-estimate LEVEL=lane_partition STAGE=cts` | the workload power of a placed, tree-built, routed or final database, from its own gate-level run (about an hour) |
 | `make snapshot-final-atrato_bf` | the README's picture of the routed top |
 | `make notch-check`, `make cell-classes` | no shape of the block in the notch of the top's GDS; placed cells of each level by class |
+| `make antenna-strict-lane_partition`, `make antenna-strict-atrato_bf` | antenna ratios of a level's GDS with the metal and gates inside its SRAMs and partitions, a diode counted only from the metal that joins it (over half an hour at the top) |
+| `make layout-drc-lane_partition`, `make layout-drc-atrato_bf` | the kit's main deck with its recommended rules and its maximal deck on the top metals of the whole die, and at the top on windows of all layers |
+| `make layout-checks-selftest` | both layout checks on drawn layouts with each fault they look for (in `make ci`) |
 
 `build/` holds every result and can be deleted at any time.
 
