@@ -420,15 +420,15 @@ exclude the SRAM macros.
      - partition 52.8% utilization, die 2,804,511 um2; block 94.04 mW in the workload; core clock 0.511 ns in each partition, 0.668 ns block-wide, insertion 4.738 ns at the slow corner
 
    * - 46
-     - ``lane_partition`` of commit ``16f151d`` (review cases I32 and I33: diodes at the SRAM inputs and the inputs' gates, no TopMetal2 fill) in an empty ``build/``; the top of the same commit started
-     - partition: SIGNOFF PASS, strict antenna count and top-metal rules pass; top: not finished
-     - +0.193 (partition)
+     - both levels of commit ``16f151d`` (review cases I32 and I33: diodes at the partition's SRAM inputs and the inputs' gates, no partition TopMetal2 fill, the top's TopMetal2 straps at an offset of 19.8 um) in an empty ``build/``
+     - partition: SIGNOFF PASS; top: SIGNOFF PASS; every own check passes, the strict antenna count and top-metal rules at both levels among them
+     - +0.193 (partition), +0.174 (top)
      -
-     - +0.048 (partition)
+     - +0.048 (partition), +0.084 (top, fast)
      - 0
-     - clean (partition)
-     - partition 64,738 placed cells with 1,254 antenna diodes, 16.24 mW in the workload
+     - clean (both)
+     - partition 64,738 placed cells with 1,254 antenna diodes, 16.24 mW in the workload; block 93.86 mW; core clock 0.553 ns in each partition, 0.578 ns block-wide, insertion 4.656 ns at the slow corner
 
 Run records: :doc:`size` (runs 1 and 2), :doc:`placement` (runs 3 to 7),
 :doc:`routing` (runs 8 to 30 and 34 to 37), :doc:`signoff_record` (runs 31 to 33
-and 37 to 46), :doc:`gray_table` (run 45) and :doc:`views` (runs 40, 44 and 45).
+and 37 to 46), :doc:`gray_table` (run 46) and :doc:`views` (runs 40, 44, 45 and 46).

@@ -1,19 +1,19 @@
 name,figure,value
 atrato_bf,bench_beam_cycles,4374
 atrato_bf,bench_outputs_missed,0
-atrato_bf,cell_area_um2,405246
+atrato_bf,cell_area_um2,405478
 atrato_bf,core_area_um2,2.10959e+07
 atrato_bf,die_area_um2,2.12005e+07
 atrato_bf,excepted_endpoints,362
 atrato_bf,exceptions,22
-atrato_bf,hold_slack_ns,0.140748
+atrato_bf,hold_slack_ns,0.083841
 atrato_bf,max_delays_ns,32.44
 atrato_bf,period_ns,7.44
-atrato_bf,power_mw,94.0389
-atrato_bf,setup_slack_ns,0.251561
+atrato_bf,power_mw,93.8613
+atrato_bf,setup_slack_ns,0.173873
 atrato_bf,synth_cells,17017
 atrato_bf,timed_endpoints,13217
-atrato_bf,wire_length_um,3.00121e+06
+atrato_bf,wire_length_um,2.99631e+06
 lane_partition,bench_beam_cycles,4374
 lane_partition,bench_outputs_missed,0
 lane_partition,cell_area_um2,1.09343e+06

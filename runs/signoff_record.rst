@@ -11,10 +11,16 @@ once while the flow was mended, and the stages of record are those whose
 inputs are the files of commit ``16f151d`` (placement 543 s, tree 258 s,
 global route 830 s, detailed route with fill 3,430 s, ECO 1,698 s, final
 step 355 s). Its views were written, and ``signoff run`` and ``signoff run
---record`` of the partition both passed. The top of the same commit was
-started after the partition's views; it had not reached its final step
-when this record was written, and it has no sign-off, own checks or layout
-checks in run 46.
+--record`` of the partition both passed. The top was built after the
+partition's views, from synthesis on, with the same flow files (commit
+``00ea861`` changes only documents and the partition's record): synthesis
+46 s, floorplan 48 s, placement 926 s, tree 268 s, global route 466 s,
+detailed route 1,978 s, ECO 1,018 s, final step 292 s. A plain ``signoff
+run`` of the top, whose record check compared with run 45's figures,
+passed at 03:23 UTC, and ``signoff run --record`` in its own output folder
+at 04:00 UTC. The own checks and the layout checks ran on both levels'
+final layouts, netlists and sign-off's parasitics. No ``make signoff`` in
+one go and no ``signoff run --release`` was run.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +40,18 @@ checks in run 46.
        (0 router violations), equivalence, gate-level bench, coverage
        (99.0% of lines, 97.6% of branches) and mutants (27 of 30, 16 of
        20) pass
+   * - ``atrato_bf``
+     - SIGNOFF PASS: 31 checks (the plain run, whose record check compared
+       with run 45's figures); ``--record`` run: SIGNOFF PASS, 30 checks
+     - setup +0.174 ns (func, slow), hold +0.084 ns (func and shift,
+       fast); 93.86 mW in the workload; IR drop 0.558% (VDD) and 0.521%
+       (VSS) with the supply entering at the TopMetal2 strap ends; core
+       clock 4.06 ns mean arrival at the top's registers, port skew at most
+       0.148 ns (shift, slow), 73 ps worst clock-pin slew; 17,017
+       synthesized cells, 15,926 logic cells, 24,982 placed; die
+       21,200,504 um2 (at most 21,301,000); DRC, LVS, antennas, routing (0
+       router violations), equivalence, gate-level bench, coverage (98.6%
+       of lines, 97.2% of branches) and mutants (27 of 30, 16 of 20) pass
 
 The partition's new steps:
 
@@ -60,7 +78,19 @@ The partition's new steps:
 * The final step removed 26,595 TopMetal2 fill shapes and kept 161,193 on
   the other layers.
 
-Layout and own checks on run 46's partition:
+The top's steps:
+
+* With the TopMetal2 straps at an offset of 19.8 um the grid builder added
+  no strap; 88 straps reach the west edge (44 of each net).
+* The ECO's clock step took out or resized 14 of the partition clock
+  pins' balancing buffers and routed 45 nets again; its repair found no
+  endpoint under its margin, 26 nets were routed again, no antenna repair
+  round was needed and 0 router violations were left. On the ECO's
+  extraction: setup +0.17 ns, hold +0.09 ns.
+* The final step removed 2,029,838 fill shapes from the notch and kept
+  305,848.
+
+Layout and own checks on run 46:
 
 .. list-table::
    :header-rows: 1
@@ -72,17 +102,46 @@ Layout and own checks on run 46's partition:
    * - ``make layout-drc-lane_partition``
      - PASS: 0 markers of the main deck and 0 of the maximal deck on the
        26,481 shapes of the top metals
+   * - ``make antenna-strict-atrato_bf``
+     - PASS: 4 gate shapes over their limit, all within 1.1 times it, no
+       other marker (55 minutes). They are the inputs of the
+       partition ECO's hold buffers on ``u_lane1/seq_common[4]`` (205 on
+       Metal4, two shapes) and ``u_lane2/seq_common[1]`` (202, two shapes):
+       each buffer now takes the partition input, 60 to 80 um from the
+       input's diode, which was placed before the ECO beside the gate that
+       the input then drove
+   * - ``make layout-drc-atrato_bf``
+     - PASS: 0 markers of the main deck and 0 of the maximal deck on the
+       291,167 shapes of the top metals; 0 and 0 in each of the 11 windows
+       of 120 x 120 um at the places of review cases I32 and I33, the
+       markers within 6 um of a window's clipped edge not counted
    * - ``make scan-sim-lane_partition``
      - PASS: 8,314 flops on 4 chains
+   * - ``make scan-sim-atrato_bf``
+     - PASS: 35,554 flops on 20 chains
+   * - ``make flat-timing``
+     - PASS in both modes at both corners; ``clk_core`` func setup +0.174
+       ns (slow), hold +0.048 ns (fast)
+   * - ``make clock-trees``
+     - PASS: ``clk_core`` 4.079 to 4.656 ns at the slow corner, 0.553 ns
+       in each partition, 0.265 ns at the top, 0.578 ns block-wide; fast
+       corner 0.250 ns block-wide; lane clocks at most 0.641 ns, skew
+       0.116 ns
+   * - ``make gray-table``
+     - PASS: spread at most 0.138 ns, delay at most 0.550 ns at the slow
+       corner
+   * - ``make utilization``
+     - PASS: partition 52.8%; channels 40.00 um, margins met
+   * - ``make notch-check``, ``make cell-classes``, ``make xcheck``
+     - PASS each; xcheck 42,574 checks
+   * - ``make views``
+     - every view written and read back (``runs/views.rst``)
    * - ``make layout-checks-selftest``
      - PASS: each check fails on the drawn faults (a gate at a ratio of
        250 on Metal1; TopMetal2 fill 4 um and 12 um wide and 2 um from a
        strap; a 6 um strap 4 um from a line over 200 um) and cannot run on
        a missing GDS or cell
 
-The checks that need the top (block scan shift, flat timing, clock trees,
-Gray table, utilization and channels, notch, cell classes, the top's
-layout checks) did not run in run 46.
 
 Run 45
 ------

@@ -307,6 +307,62 @@ The block places 4 x 63,777 + 24,985 = 280,093 cells in run 45. The clock balanc
 buffers are the ``sg13g2_buf_2`` that ``flow/common/clock_balance.tcl``
 puts in front of the early branches of the partition's core clock.
 
+``make cell-classes`` on run 46's final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``lane_partition``, run 46
+     - ``atrato_bf``, run 46
+   * - logic
+     - 35,653
+     - 13,628
+   * - scan flops
+     - 8,314
+     - 2,298
+   * - port buffers
+     - 225
+     - 237
+   * - repair buffers
+     - 4,502
+     - 4,682
+   * - hold buffers
+     - 3,427
+     - 226
+   * - clock tree buffers
+     - 2,037
+     - 460
+   * - clock tree dummy loads
+     - 882
+     - 70
+   * - clock balancing buffers
+     - 401
+     - 0
+   * - clock gates
+     - 38
+     - 0
+   * - scan-enable tree
+     - 1,957
+     - 585
+   * - scan port buffers
+     - 8
+     - 8
+   * - antenna diodes
+     - 1,278
+     - 1,033
+   * - tie cells
+     - 6,016
+     - 1,755
+   * - placed cells
+     - 64,738
+     - 24,982
+
+The block places 4 x 64,738 + 24,982 = 283,934 cells in run 46. The
+partition's antenna diodes are the 1,254 that its pre-route step puts
+beside the SRAM inputs and the gates of its inputs, and 24 that the
+flow's antenna repair added.
+
 A first removal on looser rules, tried on run 39's routed databases before
 run 40, let the driver's slew grow and counted 0.7 times its rise as extra
 delay. It took 265 buffers out of the partition and 1,474 out of the top,

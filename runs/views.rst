@@ -1,6 +1,59 @@
 Hand-off views
 ==============
 
+Run 46
+------
+
+``make views`` ran on the build of run 46 (both levels of commit
+``00ea861``, whose flow files are those of ``16f151d``) from about 03:58 to
+04:00 UTC, after both levels' plain sign-off runs. It wrote, for each
+level, the GDS, the LEF (the top's redrawn on its L outline), Liberty of
+``func`` and of ``shift`` at the slow, typical and fast corners, the final
+netlist with its antenna diodes, sign-off's SPEF at the three extraction
+corners and the SDC of both modes into ``build/views/``, and read each one
+back (``make views-check``). The readback printed:
+
+.. code-block:: text
+
+   readback: loaded build/views/lane_partition/lane_partition.gds, top cell lane_partition 2576.160 x 1088.640 um as in the abstract, 42 layers
+   readback: loaded build/views/lane_partition/lane_partition.lef, macro lane_partition 2576.160 x 1088.640 um, 238 signal pins, 2 supply pins, notch 0 um2, 0 pins on the notch edges
+   readback: loaded build/views/lane_partition/lane_partition.v, 64742 instances, 238 ports, each a pin of the abstract
+   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 64742 instances, 238 ports
+   readback: loaded build/views/lane_partition/lane_partition.slow_1p08V_125C.spef at corner slow, every driver of a net annotated (882 drivers on no net)
+   readback: loaded build/views/lane_partition/lane_partition.typ_1p20V_25C.spef at corner typ, every driver of a net annotated (882 drivers on no net)
+   readback: loaded build/views/lane_partition/lane_partition.fast_1p32V_m40C.spef at corner fast, every driver of a net annotated (882 drivers on no net)
+   readback: loaded build/views/lane_partition/lane_partition.func.sdc, clocks clk_core, clk_rx
+   readback: loaded build/views/lane_partition/lane_partition_func_slow.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: loaded build/views/lane_partition/lane_partition_func_typ.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: loaded build/views/lane_partition/lane_partition_func_fast.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: loaded build/views/lane_partition/lane_partition.v into OpenSTA, 64742 instances, 238 ports
+   readback: loaded build/views/lane_partition/lane_partition.shift.sdc, clocks clk_core, clk_rx
+   readback: loaded build/views/lane_partition/lane_partition_shift_slow.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: build/views/lane_partition/lane_partition_shift_slow.lib gives scan_en setup and hold against clk_core, 4 checks in all
+   readback: loaded build/views/lane_partition/lane_partition_shift_typ.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: build/views/lane_partition/lane_partition_shift_typ.lib gives scan_en setup and hold against clk_core, 4 checks in all
+   readback: loaded build/views/lane_partition/lane_partition_shift_fast.lib, cell lane_partition with 240 pins, each a port of the netlist or a supply
+   readback: build/views/lane_partition/lane_partition_shift_fast.lib gives scan_en setup and hold against clk_core, 4 checks in all
+   readback: loaded build/views/atrato_bf/atrato_bf.gds, top cell atrato_bf 7948.480 x 2667.240 um as in the abstract, 47 layers
+   readback: loaded build/views/atrato_bf/atrato_bf.lef, macro atrato_bf 7948.480 x 2667.240 um, 225 signal pins, 2 supply pins, notch 7527216 um2, 48 pins on the notch edges
+   readback: loaded build/views/atrato_bf/atrato_bf.v, 24986 instances, 225 ports, each a pin of the abstract
+   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24986 instances, 225 ports
+   readback: loaded build/views/atrato_bf/atrato_bf.slow_1p08V_125C.spef at corner slow, every driver of a net annotated (70 drivers on no net)
+   readback: loaded build/views/atrato_bf/atrato_bf.typ_1p20V_25C.spef at corner typ, every driver of a net annotated (70 drivers on no net)
+   readback: loaded build/views/atrato_bf/atrato_bf.fast_1p32V_m40C.spef at corner fast, every driver of a net annotated (70 drivers on no net)
+   readback: loaded build/views/atrato_bf/atrato_bf.func.sdc, clocks clk_core, clk_reg, clk_rx0, clk_rx1, clk_rx2, clk_rx3
+   readback: loaded build/views/atrato_bf/atrato_bf_func_slow.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: loaded build/views/atrato_bf/atrato_bf_func_typ.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: loaded build/views/atrato_bf/atrato_bf_func_fast.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: loaded build/views/atrato_bf/atrato_bf.v into OpenSTA, 24986 instances, 225 ports
+   readback: loaded build/views/atrato_bf/atrato_bf.shift.sdc, clocks clk_core, clk_reg, clk_rx0, clk_rx1, clk_rx2, clk_rx3
+   readback: loaded build/views/atrato_bf/atrato_bf_shift_slow.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: build/views/atrato_bf/atrato_bf_shift_slow.lib gives scan_en setup and hold against clk_core, 12 checks in all
+   readback: loaded build/views/atrato_bf/atrato_bf_shift_typ.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: build/views/atrato_bf/atrato_bf_shift_typ.lib gives scan_en setup and hold against clk_core, 12 checks in all
+   readback: loaded build/views/atrato_bf/atrato_bf_shift_fast.lib, cell atrato_bf with 227 pins, each a port of the netlist or a supply
+   readback: build/views/atrato_bf/atrato_bf_shift_fast.lib gives scan_en setup and hold against clk_core, 12 checks in all
+
 Run 45
 ------
 

@@ -17,7 +17,7 @@ Release 1.1 is signed off: run 40 (commit `23d4d52`, record in
 `atrato_bf` (30 checks) with nothing open, and every own check. Release 1.1
 is release 1.0 (run 39, a clean `make signoff` of commit `f6db6c0`) less
 the repair buffers whose need went: 2 in each partition and 19 in the top
-(`runs/size.rst`). The picture is run 45's routed top with its partitions,
+(`runs/size.rst`). The picture is run 46's routed top with its partitions,
 SRAMs, the top's units, the lane port buffers and the TopMetal2 straps,
 drawn by `make snapshot-final-atrato_bf` (`flow/common/snapshot.tcl` and
 `flow/common/snapshot.py`).
@@ -33,57 +33,55 @@ workload, release 1.1: 61.6 mW), and the top's registers are on the free
 clock, as in release 1.1 (review case I28). Each partition balances its
 core clock after the tree step (`flow/common/clock_balance.tcl`, review case
 I30) and is sized for 53% utilization within the specification's die goal
-(review case I31). Run 45, a layout pass of both levels from placement on
-in the working build, gave SIGNOFF PASS at `lane_partition` (30 checks) and
-at `atrato_bf` (31 checks), and every own check passed, but its layout
-breaks rules of the kit that sign-off does not check (Known issues below,
-review cases I32 and I33). Run 46 built the partition again in an empty
-`build/`, each stage to the files of commit `16f151d`, with antenna diodes at its SRAM inputs and
-at the gates of its inputs and without TopMetal2 fill of its own: SIGNOFF
-PASS (30 checks), and the project's strict antenna count and top-metal
-rule check of its GDS pass. The top of run 46 was not finished in this
-pass: its floorplan was checked for the moved TopMetal2 straps, but it has
-no final layout, sign-off or layout checks yet.
-Release 1.2 is not made: no `make signoff` from an empty `build/` and no
-`signoff run --release` has been run on this design. The partition's
-figures below come from run 46 (commit `16f151d`) where the row says so;
-the top's, and those that need both levels, from run 45 (partition commit
-`87bdb08`, top commit `9730e3d`).
+(review case I31). Run 46 built both levels in an empty `build/`, each
+stage to the files of commit `16f151d` (commit `00ea861` changes only
+documents and records), with the layout rules of review cases I32 and I33
+that sign-off does not check: antenna diodes at the partition's SRAM
+inputs and at the gates of its inputs, no TopMetal2 fill in the partition,
+and the top's TopMetal2 straps at an offset of 19.8 um.
+It gave SIGNOFF PASS at `lane_partition` (30 checks) and at `atrato_bf`
+(31 checks), `signoff run --record` passed at both levels, and every own
+check passed, the project's strict antenna count and top-metal rule check
+of each level's GDS among them. Release 1.2 is not made: run 46 is not a
+`make signoff` in one go, and no `signoff run --release` has been run on
+this design. The figures below come from run 46 where the row says so.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bench on the RTL | all pass | all 21 runs pass: the twelve of sign-off's bench and nine directed runs for review cases D1 to D5, each failing on the RTL of commit `e5dce12`; 40 to 52 s for all 21 with four build threads | `make bench` (in `make ci`); sign-off's bench takes the first twelve |
 | `beam_cycles` | at most 8,400 | 4,374 | workload run |
 | `outputs_missed` | 0 | 0 | workload run |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (release 1.1: 27 of 30, 17 of 20) | top sign-off |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (release 1.1: 27 of 30, 17 of 20) | top sign-off, run 46 |
 | mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | partition sign-off, run 46 |
-| coverage, lines and branches | 90% | partition 99.0% and 97.6% (run 46), top 98.6% and 97.2% (run 45) | both sign-offs |
+| coverage, lines and branches | 90% | partition 99.0% and 97.6%, top 98.6% and 97.2% | both sign-offs, run 46 |
 | four-state outputs after reset | no unknown control output | 42,574 checks pass on the repaired RTL | `make xcheck` |
-| scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass; block: 35,554 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf` |
+| scan shift, every chain | exact shift | partition: 8,314 flops on 4 chains pass; block: 35,554 flops on 20 chains pass | `make scan-sim-lane_partition`, `make scan-sim-atrato_bf`, run 46 |
 | cells, `lane_partition` | 36,000 planned, 54,000 allowed | 44,006 logic, 47,027 synthesized, 64,738 placed with 1,254 antenna diodes (run 45: 63,777; release 1.1: 61,369) | partition sign-off `size`, run 46 |
-| cells, `atrato_bf` own logic | 28,000 planned | 15,926 logic, 17,017 synthesized, 24,985 placed (release 1.1: 17,138 logic) | top sign-off `size` |
-| partition utilization | 53% | 52.8% (sign-off's figure in run 46; `make utilization` 52.8% in run 45, check's band 51 to 55%), die 2,576.16 x 1,088.64 um = 2,804,511 um2 against the goal of at most 2,806,000 um2 | partition sign-off `size` and `goals`, run 46; `make utilization`, run 45 |
+| cells, `atrato_bf` own logic | 28,000 planned | 15,926 logic, 17,017 synthesized, 24,982 placed (run 45: 24,985; release 1.1: 17,138 logic) | top sign-off `size` and `placement`, run 46 |
+| partition utilization | 53% | 52.8% (sign-off's figure and `make utilization`, check's band 51 to 55%), die 2,576.16 x 1,088.64 um = 2,804,511 um2 against the goal of at most 2,806,000 um2 | partition sign-off `size` and `goals`; `make utilization`; run 46 |
 | `lane_partition` setup / hold, all corners and modes | 0 | +0.193 ns / +0.048 ns (fast corner), SIGNOFF PASS | partition sign-off, run 46 |
-| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | run 45: core clock pins 4.210 to 4.738 ns from the block's port at the slow corner, skew 0.511 ns (0.09 ns to the limit; review case I30), 0.202 ns at the fast corner; sign-off of run 46: 2.55 ns mean arrival from the partition's pin, port skew 0.288 ns, clock-pin slew 66 ps | `make clock-trees` (run 45); partition sign-off (run 46) |
-| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, at most 0.047% (run 45: VDD 0.040%, VSS 0.046%) | partition sign-off, run 46 |
-| `lane_partition` antennas with the SRAMs' metal, a diode counted only from the metal that joins it | at most 200 (up to 220 may stand) | no gate over 200 (run 45's layout: 248 and 236 on two SRAM address nets) | `make antenna-strict-lane_partition`, run 46 |
+| `lane_partition` clock tree | insertion 5.1 ns, skew 0.6 ns | core clock pins 4.079 to 4.656 ns from the block's port at the slow corner, skew 0.553 ns in each copy (0.047 ns to the limit; review case I30), 0.213 ns at the fast corner; sign-off: 2.55 ns mean arrival from the partition's pin, port skew 0.288 ns, clock-pin slew 66 ps | `make clock-trees`; partition sign-off; run 46 |
+| `lane_partition` DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, VDD 0.039%, VSS 0.047% | partition sign-off, run 46 |
+| `lane_partition` antennas with the SRAMs' metal, a diode counted only from the metal that joins it | at most 200 (up to 220 may stand) | no gate over 200 | `make antenna-strict-lane_partition`, run 46 |
 | `lane_partition` top metals, the kit's main deck with recommended rules and its maximal deck | no marker | 0 and 0 markers on 26,481 shapes | `make layout-drc-lane_partition`, run 46 |
 | `lane_partition` power | at most 40 mW, the plan's share of 184 mW | 16.24 mW in the workload (release 1.1: 61.63 mW) | partition sign-off, run 46 |
-| `atrato_bf` setup / hold, all corners and modes | 0 | +0.252 ns (func, slow) / +0.141 ns (shift, fast), SIGNOFF PASS | top sign-off |
-| lane ports with a buffer of the top's | 44 of 44 | 44 | top sign-off `electrical` |
-| top clock tree | insertion 5.1 ns, skew 0.6 ns | top's own core registers 4.070 to 4.370 ns, 0.300 ns, at the slow corner; port skew 0.185 ns, clock-pin slew 98 ps | top sign-off; `make clock-trees` |
-| `atrato_bf` route, DRC, LVS, antennas | clean | clean: 0 router violations, DRC, LVS and antennas clean | top sign-off |
-| `atrato_bf` power | at most 184 mW | 94.04 mW in the workload, each partition at its 16.26 mW (release 1.1: 275.9 mW) | top sign-off |
-| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.040%, VSS 0.046%; top VDD 0.549%, VSS 0.510% with the supply entering only at the TopMetal2 strap ends on the west and east edges. Sign-off ties each partition's pins into one node; with the partitions split into their pins the estimate on the gated design's floorplan is 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs; estimate in `doc/integration.rst`, Power |
-| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners: spread at most 0.114 ns, delay at most 0.540 ns at the slow corner (`runs/gray_table.rst`) | `make gray-table` |
-| flat timing across both levels | 0 | met in both modes at both corners | `make flat-timing` |
-| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | 4.070 to 4.738 ns at the slow corner: 0.668 ns block-wide, insertion at most 4.738 ns; fast corner 0.287 ns | `make clock-trees` |
-| lane clock trees | insertion 4.6 ns, skew 0.5 ns | insertion at most 0.630 ns, skew 0.105 ns | `make clock-trees` |
-| channels between partitions | 40 um | 40.00 um | `make utilization` |
-| notch keep-out | no shape of the block in the notch | PASS | `make notch-check` |
+| `atrato_bf` setup / hold, all corners and modes | 0 | +0.174 ns (func, slow) / +0.084 ns (func and shift, fast), SIGNOFF PASS | top sign-off, run 46 |
+| lane ports with a buffer of the top's | 44 of 44 | 44 | top sign-off `electrical`, run 46 |
+| top clock tree | insertion 5.1 ns, skew 0.6 ns | top's own core registers 4.108 to 4.373 ns, 0.265 ns, at the slow corner; port skew at most 0.148 ns, clock-pin slew 73 ps | top sign-off; `make clock-trees`; run 46 |
+| `atrato_bf` route, DRC, LVS, antennas | clean | clean: 0 router violations, DRC, LVS and antennas clean | top sign-off, run 46 |
+| `atrato_bf` antennas with the partitions' and SRAMs' metal, a diode counted only from the metal that joins it | at most 200 (up to 220 may stand) | 4 gate shapes over 200, all within 220: the inputs of the hold buffers on `u_lane1/seq_common[4]` (205 on Metal4) and `u_lane2/seq_common[1]` (202), two shapes each; no other marker | `make antenna-strict-atrato_bf`, run 46 |
+| `atrato_bf` top metals, the kit's main deck with recommended rules and its maximal deck, and windows of all layers at the 11 places of review cases I32 and I33 | no marker | 0 and 0 markers on 291,167 shapes; 0 and 0 in each of the 11 windows (markers within 6 um of a window's clipped edge are not counted) | `make layout-drc-atrato_bf`, run 46 |
+| `atrato_bf` power | at most 184 mW | 93.86 mW in the workload, each partition at its 16.24 mW (release 1.1: 275.9 mW) | top sign-off, run 46 |
+| static IR drop per rail, partition plus top | 3% per rail (1.0% partition, 2.0% top) | partition VDD 0.039%, VSS 0.047%; top VDD 0.558%, VSS 0.521% (run 46) with the supply entering only at the TopMetal2 strap ends on the west and east edges. Sign-off ties each partition's pins into one node; with the partitions split into their pins the estimate on the gated design's floorplan is 0.70% at 100 mW (`doc/integration.rst`, Power) | both sign-offs; estimate in `doc/integration.rst`, Power |
+| Gray bus table, partition and all four copies in the block | spread 2.5 ns, delay 5.0 ns | met at both corners: spread at most 0.138 ns, delay at most 0.550 ns at the slow corner (`runs/gray_table.rst`) | `make gray-table`, run 46 |
+| flat timing across both levels | 0 | met in both modes at both corners | `make flat-timing`, run 46 |
+| core clock tree, block-wide | insertion 5.1 ns, skew 0.6 ns in a level, 0.8 ns block-wide | 4.079 to 4.656 ns at the slow corner: 0.578 ns block-wide, insertion at most 4.656 ns; fast corner 0.250 ns | `make clock-trees`, run 46 |
+| lane clock trees | insertion 4.6 ns, skew 0.5 ns | insertion at most 0.641 ns, skew 0.116 ns | `make clock-trees`, run 46 |
+| channels between partitions | 40 um | 40.00 um | `make utilization`, run 46 |
+| notch keep-out | no shape of the block in the notch | PASS | `make notch-check`, run 46 |
 
 `signoff/pending` is empty. `runs/signoff.csv` holds run 46's figures of
-the partition (written by `signoff run --record`) and run 45's of the top. The history of the runs and of the faults met
+both levels (written by `signoff run --record`). The history of the runs and of the faults met
 on the way is in `runs/routing.rst`, `runs/signoff_record.rst` and
 `doc/design_review.rst` (cases I6, I8 to I31 and D1 to D5). `BEAM_CHANNELS`
 is 1, the legal value nearest the planned cell count (`runs/size.rst`).
@@ -103,7 +101,7 @@ estimate with the partitions split into their pins is in
 `doc/integration.rst` (Power). No ECO script or metal patch lies outside
 the flow: the ECO steps are stages of `make signoff`. `make cell-classes`
 counts each placed cell of both levels in a class; the block places
-4 x 63,777 + 24,985 = 280,093 cells (`runs/size.rst`). `gain_ramp`
+4 x 64,738 + 24,982 = 283,934 cells in run 46 (`runs/size.rst`). `gain_ramp`
 drives the gain's products past 2^37, which catches a stuck bit of its
 rounding. The other surviving mutants,
 3 of 30 and 4 of 20 at each level, have no test: `tests/cases/README.rst`
@@ -113,36 +111,26 @@ proof.
 
 ## Known issues
 
-These break the kit's rules or the project's own limits where sign-off's
-run does not look (review cases I32 and I33). Each is measured on a GDS by
-the project's layout checks or by the kit's decks as the review cases say.
+No fault of the kit's rules or of the project's limits is known in run
+46's GDS of either level where sign-off's run does not look. The project's
+layout checks of review cases I32 and I33 (`make antenna-strict-LEVEL`,
+`make layout-drc-LEVEL`) pass on both levels; at the top they read the
+places named in those cases, among them `atrato_bf:drc:rule/TM2.bR` at
+(1390.18, 1543.39) in `atrato_bf`, with no marker.
 
-- `atrato_bf:drc:rule/TM2.bR`: 1 of 'Min. space beside a line wider than
-  5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1390.18,
-  1543.39) in `atrato_bf`, in run 45's top (commit `bddc8dd`): a `VSS`
-  strap that the grid builder added 4.78 um from the `VDD` strap of the
-  channel between `u_lane1` and `u_lane0`. The straps now start at an
-  offset of 19.8 um, and the top's floorplan of run 46 holds a strap of
-  each net in the channel and no added strap, 24 um apart; no final GDS
-  of the top has been checked with it yet.
-- TopMetal2 fill of run 45's top: TM2Fil.a, TM2Fil.a1, TM2Fil.b and
-  TM2Fil.c, where the partition's own TopMetal2 fill lay under the top's
-  and near its straps. The partition of run 46 has no TopMetal2 fill
-  (26,595 shapes removed) and its top metals pass `make
-  layout-drc-lane_partition`; the top's GDS has not been checked with it.
-- Antennas of run 45's top: the net into `u_lane3/scan_in[3]`, 239 on
-  Metal2 against 200. Run 46's partition puts a diode beside each gate
-  that a partition input drives, but `make antenna-strict-atrato_bf` has
-  not run on a top built with it.
-- Antennas of run 45's partition, `u_ve_store/g_bank[0]` `A_ADDR[7]` and
-  `A_ADDR[6]` (248 and 236 on Metal3): none over 200 in run 46's partition
-  (`make antenna-strict-lane_partition`).
+Left standing, within the 220 that may stand: at the top, the inputs of
+two hold buffers that the partition's ECO put on its inputs
+`seq_common[4]` (205 on Metal4, in `u_lane1`) and `seq_common[1]` (202, in
+`u_lane2`). Each buffer now takes the partition input and lies 60 to 80 um
+from that input's diode, which the flow placed before the ECO beside the
+gate that the input then drove; the ECO adds no diode at a new gate on a
+partition input.
 
 ## Release
 
-No release has been made of the design on the main branch: run 45 is not a
-`make signoff` from an empty `build/`, and `signoff run --release` has not
-been run on it. Releases 1.1 and 1.0 stay buildable at their commits.
+No release has been made of the design on the main branch: run 46 is not a
+`make signoff` in one go, and `signoff run --release` has not been run on
+it. Releases 1.1 and 1.0 stay buildable at their commits.
 
 Release 1.1 is the design of commit `23d4d52`: the RTL of commit `2b51195`
 and the flow of release 1.0 with the ECO stage's removal of the repair
@@ -168,12 +156,12 @@ top, and by 6 antenna diodes in the top.
 
 The hand-off views (`make views`: GDS, LEF, Liberty of each mode at three
 corners, netlist, SPEF at three corners, SDC of both modes, each read back)
-were last built from run 45's build, with a `func` and a `shift` Liberty
+were last built from run 46's build, with a `func` and a `shift` Liberty
 for each level and corner (`doc/integration.rst`, Timing views), and each
 read back; every shift view gives `scan_en` setup and hold against
 `clk_core` (`runs/views.rst`). Views are built, never committed. The pin
 order tables and clock insertion table in `doc/integration.rst` and the
-Gray bus table document come from run 45.
+Gray bus table document come from run 46.
 
 Left open at the release, not a sign-off check: the items that the block
 leaves to chip integration (`doc/integration.rst`).
